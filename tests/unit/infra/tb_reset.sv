@@ -1,0 +1,93 @@
+// Reset synchronizer testbench
+module tb_reset;
+
+  localparam int CLK_HALF = 470;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic rst;
+
+  `include "check_tasks.svh"
+
+  me_reset_sync u_reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .rst      (rst)
+  );
+
+  always #(CLK_HALF) clk = ~clk;
+
+  // In functional mode the reset only changes on rising clock edges
+  int edges = 0;
+  int off_edge_changes = 0;
+  time last_rise = 0;
+
+  always @(posedge clk) begin
+    edges++;
+    last_rise = $time;
+  end
+
+  always @(rst) begin
+    if (!test_mode && $time > 0 && $time != last_rise) begin
+      off_edge_changes++;
+    end
+  end
+
+  // Number of rising edges until rst reaches the value
+  task automatic edges_until(input logic value, output int count);
+    int start;
+    start = edges;
+    while (rst !== value) begin
+      @(posedge clk);
+      #(1);
+    end
+    count = edges - start;
+  endtask
+
+  initial begin
+    int count;
+
+    repeat (4) @(posedge clk);
+    #(1);
+    check(rst === 1'b1, "reset asserted while rst_n is low");
+
+    // Release and assertion at different points of the cycle
+    for (int phase = 50; phase < 2 * CLK_HALF; phase += 200) begin
+      @(posedge clk);
+      #(phase);
+      rst_n = 1'b1;
+      edges_until(1'b0, count);
+      check(count == 3, $sformatf("release after %0d edges, phase %0d", count, phase));
+      repeat (3) @(posedge clk);
+      #(phase);
+      rst_n = 1'b0;
+      edges_until(1'b1, count);
+      check(count == 3, $sformatf("assertion after %0d edges, phase %0d", count, phase));
+      repeat (3) @(posedge clk);
+    end
+    check(off_edge_changes == 0, $sformatf("%0d reset changes between clock edges", off_edge_changes));
+
+    // Scan bypass
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    #(1);
+    check(rst === 1'b0, "released before bypass");
+    test_mode = 1'b1;
+    #(200);
+    rst_n = 1'b0;
+    #(1);
+    check(rst === 1'b1, "bypass asserts at once");
+    #(100);
+    rst_n = 1'b1;
+    #(1);
+    check(rst === 1'b0, "bypass releases at once");
+    test_mode = 1'b0;
+    #(1);
+    check(rst === 1'b0, "synchronized reset released after bypass");
+
+    finish_test("tb_reset");
+  end
+
+endmodule
