@@ -66,14 +66,14 @@ def frame_blocks(prev, cur, columns, rows, origin=(16, 16)):
 
 def beats(tag, tile_a, tile_b):
     lines = []
-    for tile in (tile_a, tile_b):
+    for number, tile in enumerate((tile_a, tile_b)):
         for i in range(256):
             y = i // 4
             x0 = 16 * (i % 4)
             data = 0
             for k in range(16):
                 data |= int(tile[y][x0 + k]) << (8 * k)
-            beat_tag = tag | (TAG_FIRST_BEAT if (tile is tile_a and i == 0) else 0)
+            beat_tag = tag | (TAG_FIRST_BEAT if (number == 0 and i == 0) else 0)
             lines.append("%04x%032x" % (beat_tag, data))
     return lines
 
