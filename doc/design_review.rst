@@ -1,0 +1,158 @@
+Mikkeli-ME design review
+========================
+
+Two reviews of the plan worked concrete cases through it before and during design work. The first
+gave DR-1 to DR-19 and the second DR-20 to DR-23. Each finding below held for the plan as first
+written and is fixed in the specification and the RTL. The last column names the bench run, check or
+flow run meant to show it, as listed in the test plan. The README says which of those runs pass today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Block (r, c) overwrites column c of the candidate memory during block (r, c+1), which then
+       reads column c as its upper-left and gets its left neighbour again.
+     - The upper entry that a block reads is kept in a register and becomes the next block's
+       upper-left.
+     - bench run frame
+   * - DR-2
+     - serious
+     - Nothing tells the block its position or a frame start, so edge blocks read neighbours from
+       outside the frame, the previous row or the previous frame, or a never-written word.
+     - The tag carries column, row, frame start, last column and first beat. Valid bits per
+       column, cleared by reset and at a frame start; missing neighbours are skipped.
+     - bench runs frame and reset_core, four-state reset run
+   * - DR-3
+     - serious
+     - A 20-pixel pan reads past the tile edge, the address wraps into the next row's words and
+       wrong vectors win.
+     - Peaks are searched within 14 of zero, fitted vectors stay within 14.5 and every read stays
+       inside the tile.
+     - bench run pans
+   * - DR-4
+     - serious
+     - With A x conj(B) the surface peak has the opposite sign of the offset that the assignment
+       applies to B, so only zero motion works.
+     - P = B x conj(A), so motion +d gives a peak at +d.
+     - bench run shift (+5, -3)
+   * - DR-5
+     - serious
+     - Reset during beat 300 lets the sender retire a beat that the loader then counts as beat 0
+       of the next block, and every later tile is out of frame.
+     - The handshake outputs are held low by the core reset, and the loader drops beats after a
+       reset until a first beat.
+     - bench run reset_core
+   * - DR-6
+     - serious
+     - BIST started mid-block takes the macros while tiles still flow, and a core reset re-runs
+       BIST from a start flag that stays high in the TAP.
+     - The functional core is held in reset during BIST; the start request is edge-detected with
+       the detector loaded during core reset, so a core reset aborts BIST and never restarts it.
+     - bench run bist
+   * - DR-7
+     - serious
+     - A half-pixel shift gives two equal samples that a strict test rejects; all-zero tiles give
+       either a division by zero or no candidates and no vectors.
+     - Ties are broken by displacement (see DR-22), a zero denominator gives offset 0, and
+       missing peaks are zero vectors, so every block sends 1,024 words.
+     - bench run shift (half pixel, zero tiles)
+   * - DR-8
+     - serious
+     - An outline sized from synthesized cells ends at 56 to 59% after scan, hold and repair
+       cells.
+     - 53% is measured on the routed design, and the outline is set from the first routed run.
+     - floorplan check on every routed run
+   * - DR-9
+     - serious
+     - SRAM inputs at FF need about five hold buffers each when the macros sit on their own
+       clock tree, about 10,000 in all.
+     - SRAM clock pins hang on the register tree, input registers sit at each pin edge, and the
+       north band is flipped so the pins face the logic.
+     - hold at FF after clock tree synthesis and at sign-off
+   * - DR-10
+     - serious
+     - Tile pairs stacked under the north band need 252 um in a 198 um die.
+     - The tile macros form one row of two facing pairs in the middle of the south.
+     - floorplan run and its picture
+   * - DR-11
+     - moderate
+     - Eight lanes make eight vectors a cycle on the last pass, but the port takes one, and
+       nothing stalls the lanes.
+     - One vector a word, a FIFO, and lanes that stall while it is full.
+     - bench runs workload and stalls
+   * - DR-12
+     - moderate
+     - A flop behind a clock gate whose enable is low during reset keeps its old value.
+     - The reset is ORed into every clock-gate enable.
+     - four-state reset run with vec_ready low
+   * - DR-13
+     - moderate
+     - BIST sweeping 256 addresses aliases the 64-word macro and names a good macro as failing.
+     - Each macro is tested over its own depth.
+     - MBIST simulation, clean and with a fault in each macro
+   * - DR-14
+     - moderate
+     - Done and fail flags were captured straight from clk into tck.
+     - Done crosses on two tck flops, and the fail flags are captured only when it is 1.
+     - crossings check in the mbist and tap modes
+   * - DR-15
+     - moderate
+     - A forward row pass's select cycle held a 16:1 byte select and two chained multiplies,
+       about 1,080 ps.
+     - w(x) w(y) is formed from the address while the macro is read, leaving one multiply.
+     - placed timing at SS
+   * - DR-16
+     - moderate
+     - The SRAM views are typical only and sign-off wants 10% derates on them.
+     - 10% derate on the SRAM instances in every mode's constraints.
+     - sign-off sdc check
+   * - DR-17
+     - moderate
+     - With a checkerboard of bumps each rail's bump serves 5,000 um2, which scales to 2.4 to
+       3.2% of drop against 2.4%.
+     - M7 to M9 straps sized for it, drop checked from the floorplan on with the bumps as sources.
+     - sign-off ir on every full run
+   * - DR-18
+     - minor
+     - LANES chosen freely could straddle the 16-pixel words and 32-pixel rows.
+     - LANES takes 4, 8 or 16 only.
+     - first synthesis record in runs/
+   * - DR-19
+     - minor
+     - The fit needs each peak's axis neighbours, which the picker may have released.
+     - Each list entry keeps its four axis neighbours.
+     - bench runs shift and workload (fitted vectors against the model)
+   * - DR-20
+     - serious
+     - With a toggle as BIST start, a TAP reset after an odd number of BIST runs flips the toggle
+       and starts BIST again in live traffic.
+     - The start request is a level that trst_n clears, and BIST starts only on its synchronized
+       rising edge.
+     - bench run reset_tap (BIST run first, then trst_n mid-traffic)
+   * - DR-21
+     - serious
+     - A reset asserted asynchronously at the port changes tile_ready, reg_ack and vec_valid
+       between clk edges, inside the neighbour's setup window.
+     - rst_n is synchronized at both edges, and the core reset and the port gating come from the
+       synchronizer's output.
+     - bench run reset_core (outputs change only at clk edges)
+   * - DR-22
+     - serious
+     - Tested against neighbours before and after in scan order, a flat surface gives a peak at
+       (-1, -1), whose neighbours all come earlier in scan order, so every vector becomes (-1, -1).
+     - Before and after are defined by circular displacement, so a flat surface has no peak.
+     - bench runs shift (zero tiles) and floor
+   * - DR-23
+     - serious
+     - BIST started mid-block leaves the loader's position and the candidate valid bits, so after
+       BIST the block finishes with BIST data in its tiles and reads erased neighbours as valid.
+     - The functional core is held in reset during BIST, the blocks in progress are lost, and the
+       loader waits for a first beat.
+     - bench run bist
