@@ -22,7 +22,7 @@ module me_fft_engine (
 );
 
   // input register, three stages and output register; output t leaves LATENCY cycles after input t
-  localparam int LATENCY = 1 + (3 * 16 + 3) + (3 * 4 + 3) + (3 * 1 + 1) + 1;
+  localparam int LATENCY = 1 + (3 * 16 + 4) + (3 * 4 + 4) + (3 * 1 + 1) + 1;
 
   // clock stops when no sample is inside
   logic gated_clk;

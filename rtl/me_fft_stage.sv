@@ -26,7 +26,7 @@ module me_fft_stage #(
   localparam int LINE = 3 * DELAY;
   localparam int SUM_WIDTH = WIDTH + 2;
   localparam int PHASE_BITS = $clog2(4 * DELAY);
-  localparam int PIPE = TWIDDLE ? LINE + 3 : LINE + 1;
+  localparam int PIPE = TWIDDLE ? LINE + 4 : LINE + 1;
 
   // sample valid, bit k is k+1 cycles behind the input
   logic [PIPE-1:0] valid_pipe;
@@ -151,21 +151,44 @@ module me_fft_stage #(
     logic signed [HIGH_BITS-1:0]  high_im;
     logic signed [SPLIT:0]        low_re;
     logic signed [SPLIT:0]        low_im;
-    logic signed [HIGH_BITS+16:0] real_high;
-    logic signed [HIGH_BITS+16:0] imag_high;
-    logic signed [SPLIT+17:0]     real_low;
-    logic signed [SPLIT+17:0]     imag_low;
 
     assign high_re = result_re[SUM_WIDTH-1:SPLIT];
     assign high_im = result_im[SUM_WIDTH-1:SPLIT];
     assign low_re = {1'b0, result_re[SPLIT-1:0]};
     assign low_im = {1'b0, result_im[SPLIT-1:0]};
 
+    // Each product gets a cycle of its own, because a product and a sum together took longer than the period.
+    logic signed [HIGH_BITS+15:0] high_re_w_re;
+    logic signed [HIGH_BITS+15:0] high_im_w_im;
+    logic signed [HIGH_BITS+15:0] high_re_w_im;
+    logic signed [HIGH_BITS+15:0] high_im_w_re;
+    logic signed [SPLIT+16:0]     low_re_w_re;
+    logic signed [SPLIT+16:0]     low_im_w_im;
+    logic signed [SPLIT+16:0]     low_re_w_im;
+    logic signed [SPLIT+16:0]     low_im_w_re;
+
     always_ff @(posedge clk) begin
-      real_high <= high_re * twiddle_re - high_im * twiddle_im;
-      imag_high <= high_re * twiddle_im + high_im * twiddle_re;
-      real_low <= low_re * twiddle_re - low_im * twiddle_im;
-      imag_low <= low_re * twiddle_im + low_im * twiddle_re;
+      high_re_w_re <= high_re * twiddle_re;
+      high_im_w_im <= high_im * twiddle_im;
+      high_re_w_im <= high_re * twiddle_im;
+      high_im_w_re <= high_im * twiddle_re;
+      low_re_w_re <= low_re * twiddle_re;
+      low_im_w_im <= low_im * twiddle_im;
+      low_re_w_im <= low_re * twiddle_im;
+      low_im_w_re <= low_im * twiddle_re;
+    end
+
+    // sums of the partial products
+    logic signed [HIGH_BITS+16:0] real_high;
+    logic signed [HIGH_BITS+16:0] imag_high;
+    logic signed [SPLIT+17:0]     real_low;
+    logic signed [SPLIT+17:0]     imag_low;
+
+    always_ff @(posedge clk) begin
+      real_high <= (HIGH_BITS+17)'(high_re_w_re) - (HIGH_BITS+17)'(high_im_w_im);
+      imag_high <= (HIGH_BITS+17)'(high_re_w_im) + (HIGH_BITS+17)'(high_im_w_re);
+      real_low <= (SPLIT+18)'(low_re_w_re) - (SPLIT+18)'(low_im_w_im);
+      imag_low <= (SPLIT+18)'(low_re_w_im) + (SPLIT+18)'(low_im_w_re);
     end
 
     // recombine, shift right by 16

@@ -41,7 +41,7 @@ module me_transform_ctrl (
 
   // Must equal the engine's LATENCY. The pass-4 spectrum reads are timed from
   // the engine input, so they can arrive together with the engine output.
-  localparam int ENGINE_LATENCY = 72;
+  localparam int ENGINE_LATENCY = 74;
 
   localparam logic [2:0] PASS_ROWS_A = 3'd1;
   localparam logic [2:0] PASS_COLUMNS_A = 3'd2;
