@@ -5,6 +5,7 @@
 module me_reg_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        hold,
   input  logic        bist_hold,
   input  logic        reg_req,
   input  logic        reg_write,
@@ -46,7 +47,7 @@ module me_reg_port (
     end
   end
 
-  assign reg_ack = ack_q & ~rst;
+  assign reg_ack = ack_q & ~hold;
   assign transfer = reg_req & reg_ack;
 
   // Setup registers

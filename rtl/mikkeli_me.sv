@@ -37,6 +37,8 @@ module mikkeli_me (
   localparam logic [1:0] BANK_TRANSFORM = 2'd2;
 
   logic        rst;
+  logic        reset_hold;
+  logic        port_hold;
   logic        bist_hold;
   logic        core_rst;
   logic        test_mode;
@@ -53,10 +55,12 @@ module mikkeli_me (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .rst      (rst)
+    .rst      (rst),
+    .hold     (reset_hold)
   );
 
   assign core_rst = rst | bist_hold;
+  assign port_hold = reset_hold | bist_hold;
 
   // Bank state
   logic [1:0]       bank_state [2];
@@ -142,7 +146,7 @@ module mikkeli_me (
     .last_tag  (last_tag)
   );
 
-  assign tile_ready = loader_ready & ~core_rst;
+  assign tile_ready = loader_ready & ~port_hold;
 
   // Transform, normalizer, peak picker and fit
   logic [31:0]        floor_value;
@@ -247,12 +251,13 @@ module mikkeli_me (
     .fifo_nonempty(fifo_nonempty)
   );
 
-  assign vec_valid = assign_vec_valid & ~core_rst;
+  assign vec_valid = assign_vec_valid & ~port_hold;
 
   // Register port
   me_reg_port u_regs (
     .clk          (clk),
     .rst          (rst),
+    .hold         (reset_hold),
     .bist_hold    (bist_hold),
     .reg_req      (reg_req),
     .reg_write    (reg_write),

@@ -34,7 +34,8 @@ module tb_mbist;
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .rst      (rst)
+    .rst      (rst),
+    .hold     ()
   );
 
   me_tap u_tap (

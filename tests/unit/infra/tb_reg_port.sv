@@ -24,6 +24,7 @@ module tb_reg_port;
   me_reg_port u_reg_port (
     .clk          (clk),
     .rst          (rst),
+    .hold         (rst),
     .bist_hold    (bist_hold),
     .reg_req      (reg_req),
     .reg_write    (reg_write),

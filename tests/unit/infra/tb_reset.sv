@@ -7,6 +7,7 @@ module tb_reset;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic rst;
+  logic hold;
 
   `include "check_tasks.svh"
 
@@ -14,7 +15,8 @@ module tb_reset;
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .rst      (rst)
+    .rst      (rst),
+    .hold     (hold)
   );
 
   always #(CLK_HALF) clk = ~clk;
@@ -29,9 +31,18 @@ module tb_reset;
     last_rise = $time;
   end
 
-  always @(rst) begin
+  always @(rst or hold) begin
     if (!test_mode && $time > 0 && $time != last_rise) begin
       off_edge_changes++;
+    end
+  end
+
+  // The port hold follows the core reset exactly in functional mode
+  int hold_mismatches = 0;
+
+  always @(negedge clk) begin
+    if (!test_mode && $time > 4 * CLK_HALF && hold !== rst) begin
+      hold_mismatches++;
     end
   end
 
@@ -68,6 +79,7 @@ module tb_reset;
       repeat (3) @(posedge clk);
     end
     check(off_edge_changes == 0, $sformatf("%0d reset changes between clock edges", off_edge_changes));
+    check(hold_mismatches == 0, $sformatf("port hold differs from the core reset in %0d cycles", hold_mismatches));
 
     // Scan bypass
     rst_n = 1'b1;
