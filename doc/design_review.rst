@@ -148,7 +148,7 @@ flow run meant to show it, as listed in the test plan. The README says which of 
      - Tested against neighbours before and after in scan order, a flat surface gives a peak at
        (-1, -1), whose neighbours all come earlier in scan order, so every vector becomes (-1, -1).
      - Before and after are defined by circular displacement, so a flat surface has no peak.
-     - bench runs shift (zero tiles) and floor
+     - bench runs shift (zero tiles) and regs (the floor case)
    * - DR-23
      - serious
      - BIST started mid-block leaves the loader's position and the candidate valid bits, so after

@@ -1,0 +1,181 @@
+Mikkeli-ME test plan
+====================
+
+The top-level testbench, ``mikkeli_me_tb``, drives every port of the block as its neighbours would
+and compares every vector word with the reference model. The sign-off runs it in Verilator, once
+for each run listed in ``design.json``, with the clock at ``+period_ns`` (941 ps) and tck at 25 MHz
+on a phase that drifts against clk.
+
+Testbench
+---------
+
+=================  ==============================================================================
+Part               Job
+=================  ==============================================================================
+me_tile_source     Sends the beats of a case in order, with random gaps where a run asks for them.
+                   After a reset or BIST it can first send leftover beats with the first-beat flag
+                   cleared, which the block must accept and drop.
+me_vector_sink     Takes vector words with a random or held-back ``vec_ready`` and compares each one
+                   with the next expected word. It counts blocks and keeps the cycle of each block's
+                   last word.
+me_reg_master      Runs lists of register accesses with ``reg_req`` held high between them, and can
+                   start a list in the first cycle after ``rst_n`` rises.
+me_tap_driver      Drives the TAP: IR and DR scans, scans through Pause-IR and Pause-DR, and
+                   ``trst_n``.
+=================  ==============================================================================
+
+Each run loads one case, sets a watchdog of 40,000 cycles a block plus a margin, and ends with
+``BENCH PASS`` or with ``BENCH FAIL`` and the reason. The sink also fails when no word arrives for
+100,000 cycles, and the register master when an access waits 200 cycles for ``reg_ack``. The bench
+judges nothing before the first reset has acted, so that gate-level runs from a random state are
+judged fairly.
+
+These rules are checked at every clk edge of every run, from the third edge of the first reset on:
+
+* ``tile_ready``, ``vec_valid`` and ``reg_ack`` are 0 from the third clk edge with ``rst_n`` low.
+* The three handshake outputs change only at rising clk edges, also when ``rst_n`` falls between
+  them, and ``tdo`` changes only at falling tck edges or when ``trst_n`` falls.
+* The handshake outputs are never unknown, and ``reg_ack`` is never 1 without ``reg_req``.
+* ``vec_data`` holds while ``vec_valid`` is 1 and ``vec_ready`` is 0.
+* Every word matches the model in order, and a block sends exactly 1,024 words.
+
+After the last word of a run the bench reads STATUS (0), BLOCKS (the block count) and LAST_TAG (the
+last block's tag).
+
+Expected values
+---------------
+
+The bench computes no expected vector itself. ``model/gen_cases.py`` builds the pictures of each
+case, runs them through the reference model (``model/mikkeli_model.py``) and writes
+``tests/cases/NAME/`` with ``beats.hex`` (tag and data of each beat), ``vectors.hex`` (the expected
+words) and ``case.hex``. The six lines of ``case.hex`` give the number of beats, the number of
+words, the FLOOR value to write (``FFFFFFFF`` for none), the beat and word where a second segment
+starts, and the number of blocks. Each file starts with a comment line saying that it is generated.
+Run ``python3 model/gen_cases.py`` to rebuild them.
+
+Every case has a random generator of its own, so a change to one case leaves the others alone. The
+generator checks each case for what it is meant to show before it writes it, and stops if a case no
+longer shows it. For the frame case it also runs the model with five faulty candidate stores and
+requires each to change at least 32 words.
+
+========  ======  ==========================================================================
+Case      Blocks  Content and the generator's checks
+========  ======  ==========================================================================
+workload  9       Three rows of three blocks of noise texture with a pan of (+3, -2) and a faster
+                  object
+frame     14      A frame of three rows of three blocks with a pan and five objects, then its
+                  first two rows again as a new frame whose second row stops after two blocks
+                  with the last-column flag. Each of the neighbour candidates 4 to 7 wins at least
+                  32 pixels of some block. Each of these faults changes the words: upper-left read
+                  from the candidate memory (DR-1), frame start ignored, last-column flag ignored,
+                  a left neighbour in column 0 (DR-2), and only the highest peak written to the
+                  candidate memory
+pans      4       Pans of (+14, -14) and (+20, +3), two blocks each. The 14-pixel pan gives vectors
+                  within 1/16 pixel of (224, -224), and the 20-pixel pan gives vectors beyond 13
+                  pixels, whose reads reach the tile's edge
+shift     3       A shift of (+5, -3), a half-pixel shift and all-zero tiles. The first block gives
+                  (80, -48), index 0 and error 0 at every pixel, the second mostly (8, 0), and the
+                  third (0, 0), index 0 and error 0 everywhere
+disrupt   6       Two segments of three blocks, the second starting a new frame
+stalls    4       Two rows of two blocks with a pan and an object
+floor     3       A row of three blocks with FLOOR at 0x7FFFFFFF, above every bin. Every word is
+                  (0, 0) with index 0, and the errors are those of the unmoved pictures
+========  ======  ==========================================================================
+
+Runs
+----
+
+=====================  =========  ===========================================================  ==============
+Run                    Case       What it checks                                               Findings
+=====================  =========  ===========================================================  ==============
+test=workload          workload   Source always valid and ``vec_ready`` always 1. Every        DR-11, budget
+                                  block loads in 512 consecutive cycles. The run prints the
+                                  figure ``block_cycles`` and the steady-state window for
+                                  power (see below) and fails above 26,000 cycles
+test=frame             frame      Corners, last column, two and three block rows, a new        DR-1, DR-2,
+                                  frame, a shorter last row, fitted vectors of every           DR-19
+                                  candidate source
+test=pans              pans       Pans at and beyond the search range                          DR-3
+test=shift             shift      Known shift, half-pixel shift, all-zero tiles                DR-4, DR-7,
+                                                                                               DR-22
+test=reset_core        disrupt    ``rst_n`` alone between clk edges while a beat is taken and  DR-5, DR-21,
+                                  a vector offered. 520 leftover beats are offered through     DR-2
+                                  the reset and must all be accepted and dropped. A FLOOR
+                                  read starts in the first cycle after ``rst_n`` rises and
+                                  reads the reset value. SCRATCH clears, the TAP keeps
+                                  SCAN_CONFIG, and the second segment is exact
+test=reset_tap         disrupt    BYPASS, IDCODE and SCAN_CONFIG, also through Pause-DR and    DR-5, DR-20
+                                  Pause-IR. A whole BIST (tile_ready low for at least
+                                  10,243 cycles, the least that March C- allows), which
+                                  leaves MBIST_CONTROL at 1. Then ``trst_n`` alone in
+                                  mid-traffic: IDCODE is read from the first tck edge after
+                                  release, SCAN_CONFIG and MBIST_CONTROL read 0,
+                                  MBIST_STATUS reads done and clean, STATUS never shows BIST
+                                  and the vectors go on. Last, ``trst_n`` during a second
+                                  BIST, which must run to its end and report clean
+test=bist              disrupt    BIST started through the TAP in mid-block. While STATUS      DR-6, DR-23
+                                  shows BIST, ``tile_ready`` and ``vec_valid`` are 0. The
+                                  block in progress is lost, the next first beat starts
+                                  cleanly and the later blocks are exact. FLOOR and SCRATCH
+                                  keep their values, BLOCKS and LAST_TAG clear. ``rst_n``
+                                  after BIST with MBIST_CONTROL still 1 starts no BIST, and
+                                  one more block is exact. ``rst_n`` during a second BIST
+                                  aborts it for good and clears MBIST_STATUS
+test=stalls +seed=1,2  stalls     30% gaps on ``tile_valid``, ``vec_ready`` at 70% with        DR-11
+                                  random stalls of up to 300 cycles, and ``vec_ready`` held
+                                  low for 52,000 cycles in the first block, during which
+                                  ``tile_ready`` must refuse beats for at least 13,000
+                                  cycles in a row once both tile banks are full
+test=regs              floor      Reset values, a latency of 2 cycles, one transfer every      DR-22
+                                  second cycle with ``reg_req`` held, unmapped addresses,
+                                  read-only registers, read-back. Blocks sent one at a time
+                                  with FLOOR above every bin, LAST_TAG after each block,
+                                  BLOCKS after each block's last word, and STATUS 5 while
+                                  words are held back
+=====================  =========  ===========================================================  ==============
+
+DR-20, DR-22 and DR-23 are the design review's cases of a TAP reset after an odd number of BIST
+runs, of all-zero tiles with no false peak at (-1, -1), and of BIST started while the loader is
+in mid-block. The other findings are covered by the four-state reset, MBIST and scan simulations
+and by the flow and sign-off runs named in the design review.
+
+Throughput
+----------
+
+A block's last word comes after one assignment pass of about 140 cycles for each of its
+candidates, so the interval between two blocks' last words moves with the candidate count (column
+0 has no left neighbour, row 0 no upper ones). With the workload's nine blocks the intervals are
+24,765 to 25,185 cycles. From row 1 onward each row repeats the same counts, so the bench measures
+from the last word of the first block of row 1 to that of the first block of row 2 and divides by
+the three blocks between them. This is the transform's own period.
+
+==================  ===========  ===================================================================
+Figure              Value        Run
+==================  ===========  ===================================================================
+block_cycles        24,913       test=workload in ``signoff run signoff/mikkeli_me.toml --only
+                                 lock,design,bench``, limit 26,000
+rtl_simulation_s    14.1 s       the same sign-off run, all ten runs (2.6 s for the workload, 3.2 s
+                                 for frame, 0.7 to 1.4 s for the others)
+==================  ===========  ===================================================================
+
+Mutants
+-------
+
+The sign-off's mutants check (``signoff run signoff/mikkeli_me.toml --only mutants``, about four
+minutes) caught 29 of 30 mutants over all modules (one more proved equivalent) and 18 of 20 in
+control logic, against bars of 26 and 14. Three survivors remain, each listed with its reason in ``tb/pending``: a stuck clock
+enable term in the FFT engine and one in the assignment lanes, which no input sequence reaches, and
+a shorter wait at the end of BIST, whose only effect at the ports is a BIST four cycles shorter than
+the interface's "about 10,500 cycles" leaves room for. An earlier survivor, a candidate store that
+wrote only one of its four words, is now caught by the frame case.
+
+Not covered
+-----------
+
+* The scan ports and ``test_mode`` are not exercised here. The scan shift simulation covers them
+  on the final netlist.
+* The bench cannot inject a fault into a macro, so the BIST fail flags are seen only clean. The
+  MBIST simulation puts a stuck bit into each macro in turn.
+* Gate-level runs of this bench (the sign-off's gatesim check) need the synthesized and final
+  netlists and have not been run yet.
+* The TAP's Exit2-to-Update paths and BYPASS with instruction codes other than 0xF are not used.
