@@ -36,6 +36,8 @@ These rules are checked at every clk edge of every run, from the third edge of t
 * The three handshake outputs change only at rising clk edges, also when ``rst_n`` falls between
   them, and ``tdo`` changes only at falling tck edges or when ``trst_n`` falls.
 * The handshake outputs are never unknown, and ``reg_ack`` is never 1 without ``reg_req``.
+* ``reg_rdata`` is 0 while ``reg_ack`` is 0, except in the one cycle after a core reset cuts a read
+  short.
 * ``vec_data`` holds while ``vec_valid`` is 1 and ``vec_ready`` is 0.
 * Every word matches the model in order, and a block sends exactly 1,024 words.
 
@@ -63,19 +65,25 @@ Case      Blocks  Content and the generator's checks
 ========  ======  ==========================================================================
 workload  9       Three rows of three blocks of noise texture with a pan of (+3, -2) and a faster
                   object
-frame     14      A frame of three rows of three blocks with a pan and five objects, then its
+frame     16      A frame of three rows of three blocks with a pan and five objects, then its
                   first two rows again as a new frame whose second row stops after two blocks
-                  with the last-column flag. Each of the neighbour candidates 4 to 7 wins at least
-                  32 pixels of some block. Each of these faults changes the words: upper-left read
-                  from the candidate memory (DR-1), frame start ignored, last-column flag ignored,
-                  a left neighbour in column 0 (DR-2), and only the highest peak written to the
-                  candidate memory
+                  with the last-column flag, then a frame one block wide and two rows high. Each
+                  of the neighbour candidates 4 to 7 wins at least 32 pixels of some block. Each
+                  of these faults changes the words: upper-left read from the candidate memory
+                  (DR-1), frame start ignored, last-column flag ignored, a left neighbour in
+                  column 0 (DR-2), and only the highest peak written to the candidate memory. In
+                  the narrow frame own candidate 2 wins the most pixels of the upper block, so it
+                  is the word that the lower block reads, and wins at least 32 pixels there
 pans      4       Pans of (+14, -14) and (+20, +3), two blocks each. The 14-pixel pan gives vectors
                   within 1/16 pixel of (224, -224), and the 20-pixel pan gives vectors beyond 13
                   pixels, whose reads reach the tile's edge
-shift     3       A shift of (+5, -3), a half-pixel shift and all-zero tiles. The first block gives
-                  (80, -48), index 0 and error 0 at every pixel, the second mostly (8, 0), and the
-                  third (0, 0), index 0 and error 0 everywhere
+shift     6       A shift of (+5, -3), a half-pixel shift, all-zero tiles, a vertical half-pixel
+                  shift and two pairs of unrelated tiles. The first block gives (80, -48), index 0
+                  and error 0 at every pixel, the second mostly (8, 0), and the third (0, 0),
+                  index 0 and error 0 everywhere. In the fourth the highest bin is at most 4
+                  steps above the bin below it, and the unrelated tiles give only weak peaks that
+                  lie close together. These near ties make an error of one step in the
+                  transforms, the normalizer or the picker's compares change the candidates
 disrupt   6       Two segments of three blocks, the second starting a new frame
 stalls    4       Two rows of two blocks with a pan and an object
 floor     3       A row of three blocks with FLOOR at 0x7FFFFFFF, above every bin. Every word is
@@ -93,11 +101,11 @@ test=workload          workload   Source always valid and ``vec_ready`` always 1
                                   figure ``block_cycles`` and the steady-state window for
                                   power (see below) and fails above 26,000 cycles
 test=frame             frame      Corners, last column, two and three block rows, a new        DR-1, DR-2,
-                                  frame, a shorter last row, fitted vectors of every           DR-19
-                                  candidate source
+                                  frame, a shorter last row, a frame one block wide, fitted    DR-19
+                                  vectors of every candidate source
 test=pans              pans       Pans at and beyond the search range                          DR-3
-test=shift             shift      Known shift, half-pixel shift, all-zero tiles                DR-4, DR-7,
-                                                                                               DR-22
+test=shift             shift      Known shift, half-pixel shifts, all-zero tiles, near ties    DR-4, DR-7,
+                                  in the surface                                               DR-22
 test=reset_core        disrupt    ``rst_n`` alone between clk edges while a beat is taken and  DR-5, DR-21,
                                   a vector offered. 520 leftover beats are offered through     DR-2
                                   the reset and must all be accepted and dropped. A FLOOR
@@ -153,21 +161,45 @@ the three blocks between them. This is the transform's own period.
 Figure              Value        Run
 ==================  ===========  ===================================================================
 block_cycles        24,913       test=workload in ``signoff run signoff/mikkeli_me.toml --only
-                                 lock,design,bench``, limit 26,000
-rtl_simulation_s    14.1 s       the same sign-off run, all ten runs (2.6 s for the workload, 3.2 s
-                                 for frame, 0.7 to 1.4 s for the others)
+                                 lock,design,bench,mutants,coverage``, limit 26,000
+rtl_simulation_s    13.5 s       the same sign-off run, all ten runs (3.2 s for frame, 2.1 s for
+                                 the workload, 1.7 s for shift, 0.5 to 1.4 s for the others)
+lines_percent       97.6 %       the same sign-off run, bar 90 %
+branches_percent    95.1 %       the same sign-off run, bar 90 %
 ==================  ===========  ===================================================================
 
 Mutants
 -------
 
-The sign-off's mutants check (``signoff run signoff/mikkeli_me.toml --only mutants``, about four
-minutes) caught 29 of 30 mutants over all modules (one more proved equivalent) and 18 of 20 in
-control logic, against bars of 26 and 14. Three survivors remain, each listed with its reason in ``tb/pending``: a stuck clock
-enable term in the FFT engine and one in the assignment lanes, which no input sequence reaches, and
-a shorter wait at the end of BIST, whose only effect at the ports is a BIST four cycles shorter than
-the interface's "about 10,500 cycles" leaves room for. An earlier survivor, a candidate store that
-wrote only one of its four words, is now caught by the frame case.
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic,
+against bars of 26 and 14 caught. Besides the default draw we ran two more with ``--seed 1`` and
+``--seed 2``. A draw takes six to eight minutes with ``-j 6``.
+
+=======  ==========  =========  =============================================================
+Draw     All         Control    Run
+=======  ==========  =========  =============================================================
+default  29 of 30    18 of 20   the sign-off run above
+seed 1   29 of 30    17 of 20   ``signoff run signoff/mikkeli_me.toml --only mutants --seed 1``
+seed 2   29 of 30    18 of 20   ``signoff run signoff/mikkeli_me.toml --only mutants --seed 2``
+=======  ==========  =========  =============================================================
+
+Five survivors of the extra draws are now caught. A low bit lost from a twiddle product of the
+second FFT stage, and a bit of the rsqrt seed square, each change the surface by a few steps, which
+only the unrelated tiles of the shift case turn into other candidates. A bit of the picker's
+compare with the bin below the centre is caught by the shift case's vertical half-pixel block. A
+bit of own candidate 2 in the candidate memory word needs that candidate to win a block and the
+block below to read it, which the narrow frame of the frame case does. A wrong reset value of
+``reg_rdata`` is caught by the port rule on ``reg_rdata``. We checked each new test against the
+mutant itself, and the generator checks that each new block still shows what it was picked for.
+
+The survivors that remain, three of the default draw, four of seed 1 and three of seed 2, are
+listed in ``tb/pending`` with the reason why no input reaches them or why they change no output.
+For the seven of the extra draws we also ran all ten runs with each mutant on and compared a
+checksum of every output port at every clk edge with the run without it, and they matched.
+Among them are two clock gate enables (a stuck-at-1 term of the best-error hold register and a
+lost reset term of a lane's difference rows), an address bit that swaps best-error rows for reads
+and writes alike, and a column scan that could restart only if columns came faster than one in 64
+cycles.
 
 Not covered
 -----------

@@ -219,14 +219,26 @@ def main():
     second = first[:5]
     tag, tile_a, tile_b = second[4]
     second[4] = (tag | TAG_LAST_COLUMN, tile_a, tile_b)
-    words = write_case(outdir, "frame", [first + second])
+
+    # Then a frame one block wide and two rows high, where the third peak wins the most pixels of
+    # the upper block, so that the word that the lower block reads is own candidate 2
+    rng = np.random.default_rng(6005)
+    prev, cur = scene(rng, 1, 2, (3, -8), objects=[(47, 41, 43, -10, 0), (52, 52, 26, -1, -2)])
+    narrow = frame_blocks(prev, cur, 1, 2)
+
+    blocks = first + second + narrow
+    words = write_case(outdir, "frame", [blocks])
     for index in (4, 5, 6, 7):
         require(any(sum(v["index"] == index for v in block) >= 32 for block in per_block(words)),
                 "frame", "wins of neighbour candidate %d" % index)
-    owns = own_candidates(first + second, DEFAULT_FLOOR)
+    upper, lower = per_block(words)[-2:]
+    wins = [sum(v["index"] == index for v in upper) for index in range(4)]
+    require(wins[2] > max(wins[0], wins[1], wins[3]) and sum(v["index"] == 6 for v in lower) >= 32, "frame",
+            "own candidate 2 ranked first in the narrow frame and taken from the memory below it")
+    owns = own_candidates(blocks, DEFAULT_FLOOR)
     faults = (UpperLeftFromMemory, FrameStartIgnored, LastColumnIgnored, LeftAtColumnZero, OnlyHighestPeakWritten)
     for fault in faults:
-        wrong = block_words(first + second, owns, fault())
+        wrong = block_words(blocks, owns, fault())
         require(sum(a != b for a, b in zip(words, wrong)) >= 32, "frame",
                 "the effect of a store with this fault: " + fault.__doc__.split(",")[0])
 
@@ -250,11 +262,32 @@ def main():
     half = (prev + np.roll(prev, 1, axis=1) + 1) // 2
     half_block = frame_blocks(prev, half, 1, 1)[0]
     zero = np.zeros((64, 64), dtype=np.int64)
+
+    # A vertical half-pixel shift, whose peak is only a few steps above the bin below it, and two
+    # pairs of unrelated tiles as at a scene cut, whose weak peaks lie close together. The seeds
+    # were picked for these near ties, which let an error of a few steps in the transforms, the
+    # normalizer or the picker's compares change the candidates.
+    rng = np.random.default_rng(313)
+    prev, _ = scene(rng, 1, 1, (0, 0))
+    vertical = (prev + np.roll(prev, 1, axis=0) + 1) // 2
+    vertical_block = frame_blocks(prev, vertical, 1, 1)[0]
+    unrelated = []
+    for seed in (1004, 1017):
+        rng = np.random.default_rng(seed)
+        unrelated.append((texture(rng, 64, 64, 1), texture(rng, 64, 64, 1)))
+
     blocks = [
         (shift[0] & ~TAG_LAST_COLUMN, shift[1], shift[2]),
         (1, half_block[1], half_block[2]),
-        (2 | TAG_LAST_COLUMN, zero, zero),
+        (2, zero, zero),
+        (3, vertical_block[1], vertical_block[2]),
+        (4, unrelated[0][0], unrelated[0][1]),
+        (5 | TAG_LAST_COLUMN, unrelated[1][0], unrelated[1][1]),
     ]
+    peaks = [model.pick_peaks(model.surface(tile_a, tile_b, DEFAULT_FLOOR)) for _, tile_a, tile_b in blocks]
+    require(0 < peaks[3][0]["value"] - peaks[3][0]["down"] <= 4, "shift",
+            "a vertical half-pixel peak within 4 steps of the bin below it")
+    require(all(peaks[k][0]["value"] < 1024 for k in (4, 5)), "shift", "weak peaks of unrelated tiles")
     blocks = per_block(write_case(outdir, "shift", [blocks]))
     require(all(v == {"vx": 80, "vy": -48, "index": 0, "error": 0} for v in blocks[0]),
             "shift", "the shift of (+5, -3)")
