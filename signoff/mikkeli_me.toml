@@ -72,3 +72,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement, so the RTL has the ports only"
+
+# Scan pins outside shift, where scan_en holds them off the functional paths
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist", "capture", "tap"]
+input_pct = [0, 40]
+output_pct = [0, 40]

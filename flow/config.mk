@@ -1,0 +1,63 @@
+# mikkeli_me layout settings for OpenROAD-flow-scripts
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = mikkeli_me
+export PLATFORM = asap7
+
+# Design
+# Synthesis runs outside the flow, so the flow starts from our netlist and the functional constraints.
+# The SDC is read again from its own folder after clock tree synthesis, under a name the flow leaves alone.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/mikkeli_me.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/mikkeli_me_func.sdc
+export MIKKELI_SDC = $(SDC_FILE)
+
+# Libraries: LVT and RVT at the slow corner, LVT first for ties, taps and fill
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+MACROS = fakeram_256x128 fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Both corners for the stages that repair hold. The SRAM views are typical only, so each corner reads them.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# 1.4:1 with the long edge south: 781 rows of 0.27 um and 5483 sites of 0.054 um, with a margin of
+# four rows all round. The core holds the 68,720-cell netlist at 50% placed, which leaves the clock
+# tree and hold buffers room under the 53% that the routed design must meet.
+CORE_ROWS = 781
+CORE_SITES = 5483
+CORE_MARGIN_UM = 1.08
+core_width := $(shell awk 'BEGIN { printf "%.3f", $(CORE_SITES) * 0.054 }')
+core_height := $(shell awk 'BEGIN { printf "%.3f", $(CORE_ROWS) * 0.27 }')
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { printf "%.3f %.3f", $(core_width) + 2 * $(CORE_MARGIN_UM), $(core_height) + 2 * $(CORE_MARGIN_UM) }')
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell awk 'BEGIN { printf "%.3f %.3f", $(core_width) + $(CORE_MARGIN_UM), $(core_height) + $(CORE_MARGIN_UM) }')
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/power.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_views.tcl
+
+# Clock tree
+# The SRAM clock pins leave the tree while it is built and join the register tree after it, and the
+# port budgets follow the tree, so the SDC is read again before timing repair.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing and final views
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rc.tcl
