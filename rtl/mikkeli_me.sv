@@ -30,7 +30,7 @@ module mikkeli_me (
   input  logic         trst_n
 );
 
-  localparam int LANES = 8;
+  localparam int LANES = 4;
 
   localparam logic [1:0] BANK_EMPTY = 2'd0;
   localparam logic [1:0] BANK_LOADED = 2'd1;

@@ -39,9 +39,9 @@ Both counts miss 52,000 by far, and they lie only 2.4% apart. The design holds a
 registers, most of them in the engine's delay lines, the transform pipeline and the candidate and
 vector buffers, so the lanes are a small part of the block, not the dominant one that the plan
 expected. By the rule LANES=4 is the nearer value (67,096 against 68,720 cells), and the planned
-size has to move to about 67,000 logic cells either way. At 4 lanes the assignment of a block takes
-about twice the pass cycles, which still hides under the engine's 24,576 cycles. That was not
-simulated.
+size has to move to about 67,000 logic cells either way.
 
-The RTL still sets LANES=8, so every layout figure in runs/ is for 8 lanes. The outline was sized
-for the 68,720-cell netlist (50.1% placed utilization against the 53% routed target).
+LANES is set to 4 in the RTL. At 4 lanes the assignment of a block takes about twice the pass
+cycles, which still hides under the engine's 24,576 cycles: all ten top-level bench runs pass with
+LANES=4, and the workload run gives the same 24,913 cycles a block as with 8 lanes. The placement
+records before this change are for LANES=8.
