@@ -25,22 +25,25 @@ columns and 17 block rows, 510 blocks a frame and 30,600 blocks a second at 60 f
 The engine sets the rate. It runs six passes of 64 transforms of 64 samples, 24,576 cycles a
 block. A pass that reads what the previous pass wrote starts only after that pass's last write, so
 each of the four dependent hand-overs (after passes 1, 3, 4 and 5) costs the read, engine and
-write latency. That is about 79 cycles, and 92 after pass 4, where the normalizer adds 13. The
-other two hand-overs cost nothing, so a block takes 24,576 + 329 = 24,905 cycles back to back,
-1,095 cycles (4.2%) under the limit. The loader, the peak picker, the fit and the assignment of
-neighbouring blocks overlap the engine.
+write latency, about 80 cycles, and the normalizer adds 13 after pass 4. The other two hand-overs
+cost nothing, so a block takes 24,916 cycles back to back, 1,084 cycles (4.2%) under the limit.
+The loader, the peak picker, the fit and the assignment of neighbouring blocks overlap the engine.
+
+At the vector port the interval between blocks' last vectors varies from about 24,765 to 25,185
+cycles, because each candidate adds an assignment pass of about 140 cycles. The bench therefore
+measures the steady state over whole block rows.
 
 =====================================================  ==============  =============================
 Figure                                                 Value           Run
 =====================================================  ==============  =============================
-Block period of the transform, back to back            24,905 cycles   transform unit bench, seed 1
-Same, with the engine taking a transform only on a     25,088 cycles   transform unit bench with
-64-cycle grid                                                          periodic start slots
-Mean block interval at the vector port, blocks 2 to 8  24,951.7        top-level testbench, workload
-                                                       cycles          run (``block_cycles``)
+Block period of the transform, back to back            24,916 cycles   transform unit bench, seed 1,
+                                                                       commit 9cf16b1
+Mean block interval at the vector port, from the       24,913 cycles   top-level testbench, workload
+first block of one row to the first of the next                        run (``block_cycles``),
+                                                                       commit ae34a04
 =====================================================  ==============  =============================
 
-All three runs are RTL simulations in Verilator, with the benches' SRAM models.
+Both runs are RTL simulations in Verilator, with the benches' SRAM models.
 
 Data flow
 ---------
@@ -74,7 +77,7 @@ Data flow
 6. The assignment tests every center pixel against each candidate with a 3x3 sum of absolute
    differences, keeps the best, and sends 1,024 vector words on its last pass.
 
-The assignment of block *n* takes about 2,000 cycles with eight lanes and runs during the first
+The assignment of block *n* takes about 4,000 cycles with four lanes and runs during the first
 passes of block *n*\ +1. It reads block *n*'s tile buffer, and the loader refills that buffer with
 block *n*\ +2 once the assignment releases it, long before that block's first pass. The inverse
 column pass of a block waits until the candidate store has taken the previous block's list, which
@@ -236,7 +239,9 @@ wrappers                 SRAMs with their BIST multiplexers and comparators, clo
                          synchronizer, reset synchronizer
 =======================  ===================================================================
 
-LANES takes 4, 8 or 16, which divide the 16-pixel words and 32-pixel rows, and is 8 in the RTL.
+LANES takes 4, 8 or 16, which divide the 16-pixel words and 32-pixel rows. The first synthesis
+gave 67,096 logic cells at 4 lanes and 68,720 at 8, both above the 52,000 planned, so LANES is
+set to 4, the nearer value, and the planned size is corrected to about 67,000 logic cells.
 
 Memories
 --------
@@ -338,21 +343,22 @@ Item                                                       Area (um2)
 twelve 256x128 macros, 16.72 x 84 um                       16,854
 one 64x256 macro, 33.25 x 46.8 um                          1,556
 one 256x64 macro, 16.72 x 42 um                            702
-synthesized logic, 52,000 cells at about 0.146 um2 each     about 7,600
-scan flops, hold buffers and clock tree, a third more      about 2,500
-total                                                      about 29,200
-core at 53% utilization                                    about 55,100
+synthesized logic, 67,096 cells (first synthesis)          about 10,000
+scan flops, hold buffers and clock tree, a third more      about 3,300
+total                                                      about 32,400
+core at 53% utilization                                    about 61,100
 =========================================================  ================
 
-The average cell area is the one that the first outline (265 x 190 um at 53%, design review DR-8)
-assumed for 52,000 cells. At 1.4:1 the table gives a core of about 278 x 198 um. Two 84 um macros
+The logic area is the first synthesis' own figure (the first outline, 265 x 190 um, assumed 52,000
+cells, design review DR-8). At 1.4:1 the table gives a core of about 292 x 209 um, and the flow
+uses a core of 296.1 x 210.9 um in a die of 298.2 x 213.0 um until the routed run sets the outline. Two 84 um macros
 and a band of logic do not stack in 198 um, so the macros form one band along the north edge and one
 row of tile macros in the middle of the south edge (design review DR-10). A facing pair of 256x128
 macros with its 12 um pin channel is 2 x 16.72 + 12 = 45.4 um wide. The north band holds the two
 transpose pairs, the two spectrum pairs and the best-error and candidate macros facing each other
-(33.25 + 12 + 16.72 = 62.0 um), 243.7 um of the 278 um, which leaves two gaps of about 17 um between
-the groups. The band is 84 um tall and leaves 114 um below it. The tile row is two pairs, 90.9 um
-wide and 84 um tall, so about 93 um of logic width remains on either side of it and a 30 um strip
+(33.25 + 12 + 16.72 = 62.0 um), 243.7 um of the 296 um, which leaves two gaps of about 26 um between
+the groups. The band is 84 um tall and leaves 127 um below it. The tile row is two pairs, 90.9 um
+wide and 84 um tall, so about 100 um of logic width remains on either side of it and a 43 um strip
 above it. The loader and the tile pins are at its west side, with the window and engine further west
 and the assignment lanes to the east. The south edge carries 212 pins (146 tile pins west of the
 row, 66 vector pins east of it) and the west edge 115, below the band.
@@ -376,9 +382,9 @@ Budgets
 ============================  ==================================================================
 Item                          Budget
 ============================  ==================================================================
-cells                         52,000 logic cells planned in the synthesized netlist, 104,000 in
-                              the sign-off limits
-cycles per block              24,576 in passes, 24,905 measured, 26,000 limit
+cells                         52,000 logic cells planned, about 67,000 after the first synthesis
+                              (LANES=4), 104,000 in the sign-off limits
+cycles per block              24,576 in passes, 24,913 measured, 26,000 limit
 setup at SS                   941 ps less 28 ps uncertainty, 5% derates on cells and nets and
                               10% on the SRAMs, whose views are typical only (design review
                               DR-16), with scan flops and clock gates in
