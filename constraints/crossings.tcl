@@ -5,8 +5,7 @@
 # leaves each synchronizer a full cycle to resolve.
 set crossing_bound 941
 
-# bist_start is a level from the TAP and enters clk through a two-flop synchronizer. In the tap mode
-# test_mode is free as well and reaches the core as a static select.
+# bist_start is a level from the TAP and enters clk through a two-flop synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 

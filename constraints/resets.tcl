@@ -1,7 +1,6 @@
 # Resets
 
-# rst_n is asynchronous. It enters clk through the two-flop reset synchronizer, and with test_mode set it
-# also drives the core reset directly, pulsed by the tester while clk is stopped. The zero delay only gives
+# rst_n is asynchronous and enters clk only through the two-flop reset synchronizer. The zero delay only gives
 # the port a clock, and it takes no reference pin, whose latency the bound would otherwise count. The bound
 # is what a clocked pin would keep after 40% outside, and an asynchronous input has no hold check.
 set core_reset [get_ports rst_n]

@@ -45,9 +45,9 @@ rising ``clk`` edges to be seen for certain. The neighbour sees ``tile_ready`` a
 fall at the third rising ``clk`` edge after ``rst_n`` falls, and transfers at that edge and the ones
 before it still complete. ``trst_n`` resets only the TAP.
 
-In functional operation ``scan_en`` must be 0 and the TAP must leave ``test_mode`` at 0, which
-``trst_n`` or Test-Logic-Reset guarantee. With ``test_mode`` at 1 the core reset follows ``rst_n``
-without synchronization.
+In functional operation ``scan_en`` must be 0. ``rst_n`` reaches only its synchronizer in every mode,
+so in scan capture too the core reset follows it three ``clk`` edges late, and the tester can also
+load the reset register through the chains.
 
 Port timing
 -----------

@@ -263,15 +263,16 @@ Test-Logic-Reset        Reached with ``tms`` high, it selects IDCODE and clears 
                         MBIST_CONTROL, as ``trst_n`` does
 ======================  ========================================================================
 
-Both edges of ``rst_n`` are synchronized, so with ``test_mode`` at 0 every output changes only at a
-rising ``clk`` edge. With ``test_mode`` at 1 the core reset follows ``rst_n`` directly, for scan
-capture. ``rst_n`` takes effect only while ``clk`` runs, and a low pulse has an effect only if a
+Both edges of ``rst_n`` are synchronized, so every output changes only at a rising ``clk`` edge,
+in scan capture too. ``rst_n`` takes effect only while ``clk`` runs, and a low pulse has an effect only if a
 rising edge samples it.
 
 Scan
 ----
 
-``scan_en`` must be 0 and ``test_mode`` (SCAN_CONFIG bit 0) must be 0 in functional operation. In
+``scan_en`` must be 0 in functional operation, and the tester sets ``test_mode`` (SCAN_CONFIG bit
+0) for scan. The core itself needs no test-mode select: every core flop resets synchronously and
+each clock gate takes ``scan_en`` as its test enable, so the bit is held and read back only. In
 the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The layout stitches sixteen chains,
 after which ``scan_out[i]`` is the last cell of chain *i*. Its value in functional operation then
 depends on the state of that cell, so ``scan_out`` is undefined there and must not be used.

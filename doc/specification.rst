@@ -309,7 +309,10 @@ shift      10 ns   1        1          scan shift at 100 MHz
 tap        941 ps  0        free       the TAP changes test_mode and the BIST request
 =========  ======  =======  =========  =================================================
 
-``test_mode`` is bit 0 of the TAP's SCAN_CONFIG register. Every mode defines both clocks.
+``test_mode`` is bit 0 of the TAP's SCAN_CONFIG register. The tester sets it for scan, and the
+constraints hold it by mode, but no core logic reads it: the core reset has no scan bypass, since
+every core flop resets synchronously and the reset register is on a chain, and the clock gates take
+``scan_en`` as their test enable. Every mode defines both clocks.
 
 Test
 ----

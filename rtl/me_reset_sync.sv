@@ -1,8 +1,7 @@
-// Core reset synchronizer with scan bypass
+// Core reset synchronizer
 module me_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst,
   output logic hold
 );
@@ -21,20 +20,20 @@ module me_reset_sync (
     .q  (rst_n_sync)
   );
 
+  // The core reset has no scan bypass. Every core flop resets synchronously, and
+  // in scan capture the reset register is on a chain like any other, so the pin
+  // reaches nothing but the synchronizer in any mode.
   always_ff @(posedge clk) begin
     rst_q <= ~rst_n_sync;
   end
 
   // A copy of the reset register for the handshake outputs alone, so that the
-  // port paths start at a flop with a light load and never at the pin.
+  // port paths start at a flop with a light load.
   always_ff @(posedge clk) begin
     hold_q <= ~rst_n_sync;
   end
 
+  assign rst = rst_q;
   assign hold = hold_q;
-
-  // Scan capture takes the reset straight from the pin. This multiplexer is
-  // the only logic that rst_n reaches.
-  assign rst = test_mode ? ~rst_n : rst_q;
 
 endmodule

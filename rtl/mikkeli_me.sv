@@ -54,7 +54,6 @@ module mikkeli_me (
   me_reset_sync u_reset (
     .clk      (clk),
     .rst_n    (rst_n),
-    .test_mode(test_mode),
     .rst      (rst),
     .hold     (reset_hold)
   );

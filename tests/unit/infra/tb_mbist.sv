@@ -33,7 +33,6 @@ module tb_mbist;
   me_reset_sync u_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .test_mode(test_mode),
     .rst      (rst),
     .hold     ()
   );

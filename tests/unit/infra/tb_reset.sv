@@ -14,7 +14,6 @@ module tb_reset;
   me_reset_sync u_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .test_mode(test_mode),
     .rst      (rst),
     .hold     (hold)
   );
@@ -81,23 +80,22 @@ module tb_reset;
     check(off_edge_changes == 0, $sformatf("%0d reset changes between clock edges", off_edge_changes));
     check(hold_mismatches == 0, $sformatf("port hold differs from the core reset in %0d cycles", hold_mismatches));
 
-    // Scan bypass
+    // No bypass: with test_mode set the reset still waits for the synchronizer
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
     #(1);
-    check(rst === 1'b0, "released before bypass");
+    check(rst === 1'b0, "released before test mode");
     test_mode = 1'b1;
-    #(200);
+    @(negedge clk);
     rst_n = 1'b0;
     #(1);
-    check(rst === 1'b1, "bypass asserts at once");
-    #(100);
+    check(rst === 1'b0, "test mode passes rst_n straight to the core reset");
+    edges_until(1'b1, count);
+    check(count == 3, $sformatf("assertion in test mode after %0d edges", count));
     rst_n = 1'b1;
-    #(1);
-    check(rst === 1'b0, "bypass releases at once");
+    edges_until(1'b0, count);
+    check(count == 3, $sformatf("release in test mode after %0d edges", count));
     test_mode = 1'b0;
-    #(1);
-    check(rst === 1'b0, "synchronized reset released after bypass");
 
     finish_test("tb_reset");
   end
