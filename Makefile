@@ -177,6 +177,9 @@ ci-flow: synth floorplan place picture check-constraints check-floorplan check-f
 # Simulation checks
 include tests/sims.mk
 
+# Whole sign-off with the own checks
+include tests/signoff.mk
+
 # Function: sign-off's lock, design, bench, mutants and coverage checks on the RTL
 ci-function:
 	@mkdir -p $(BUILD)
@@ -185,7 +188,7 @@ ci-function:
 	@tail -3 $(BUILD)/signoff-function.log
 
 # The test command of the README
-ci: ci-function sims sims-selftest ci-flow
+ci: ci-function sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \

@@ -7,14 +7,18 @@ SIMS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 include tools/sims.mk
 
-# Design under test: rtl, synth or final
+# Design under test: rtl, synth, placed or final. SIM_NETLIST and SCAN_CHAIN_FILE may name copies
+# elsewhere, so that a netlist can be simulated while the layout writes a new one.
 SIM_DESIGN ?= rtl
 SIM_BUILD = $(BUILD)/sims/$(SIM_DESIGN)
 SIM_RTL_SOURCES = $(or $(RTL_FILES),$(wildcard rtl/*.sv))
 SRAM_MODELS = $(wildcard tb/models/*.v)
+ORFS_RESULTS ?= $(abspath $(BUILD))/results/asap7/mikkeli_me/base
 SIM_NETLIST_synth = $(BUILD)/synth/mikkeli_me.v
+SIM_NETLIST_placed = $(ORFS_RESULTS)/3_place.v
 SIM_NETLIST_final = $(BUILD)/final/mikkeli_me.v
-SIM_DESIGN_SOURCES = $(if $(filter rtl,$(SIM_DESIGN)),$(SIM_RTL_SOURCES),$(SIM_NETLIST_$(SIM_DESIGN))) $(SRAM_MODELS)
+SIM_NETLIST ?= $(SIM_NETLIST_$(SIM_DESIGN))
+SIM_DESIGN_SOURCES = $(if $(filter rtl,$(SIM_DESIGN)),$(SIM_RTL_SOURCES),$(SIM_NETLIST)) $(SRAM_MODELS)
 
 # Cell models, read from the kit at run time. The kit models the regular
 # threshold cells only, so the other flavours are renamed copies without the
@@ -70,7 +74,8 @@ if grep -q "^simulator exit status 0$$" $(2); then echo "$(1): not detected, log
 	echo "$(1): detected"
 endef
 
-.PHONY: sims sims-selftest mbist-sim mbist-sim-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest
+.PHONY: sims sims-selftest mbist-sim mbist-sim-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
+  netlist-sim-selftest
 sims: mbist-sim reset-sim
 sims-selftest: mbist-sim-selftest reset-sim-selftest scan-sim-selftest
 
@@ -97,9 +102,10 @@ mbist-sim-selftest: $(patsubst tests/cases/mbist_faults/%.pl,$(MBIST_SELFTEST)/%
 
 # Four-state reset with vec_ready low; RESET_ARGS=+reset_cycles=N changes the 6 cycles of rst_n low
 RESET_BENCH = tests/reset/reset_tb.sv tests/mbist/tap_master.sv
+RESET_STITCHED = $(if $(filter placed final,$(SIM_DESIGN)),+scan_stitched)
 
 $(SIM_BUILD)/reset/reset.log: $(RESET_BENCH) $(SIM_DESIGN_SOURCES) $(SIM_CELL_LIBRARIES)
-	$(call sim_run,reset_tb,$(RESET_BENCH) $(SIM_DESIGN_SOURCES),$(RESET_ARGS),$@)
+	$(call sim_run,reset_tb,$(RESET_BENCH) $(SIM_DESIGN_SOURCES),$(RESET_ARGS) $(RESET_STITCHED),$@)
 
 reset-sim: $(SIM_BUILD)/reset/reset.log
 	$(call sim_passed,$<,RESET)
@@ -114,11 +120,29 @@ $(RESET_SELFTEST)/%.log: tests/cases/reset_faults/%.pl $(RESET_BENCH) $(SIM_RTL_
 reset-sim-selftest: $(patsubst tests/cases/reset_faults/%.pl,$(RESET_SELFTEST)/%.log,$(RESET_FAULT_CASES))
 	@$(foreach case,$(RESET_FAULT_CASES),$(call sim_failed,$(case),$(RESET_SELFTEST)/$(basename $(notdir $(case))).log);)
 
-# Scan shift through every chain of a stitched netlist
+# A fault made in the netlist itself, which the four-state run of that netlist must see
+NETLIST_FAULT_CASES = $(wildcard tests/cases/netlist_faults/*.sed)
+NETLIST_SELFTEST = $(SIM_BUILD)/selftest
+
+$(NETLIST_SELFTEST)/%.log: tests/cases/netlist_faults/%.sed $(RESET_BENCH) $(SIM_NETLIST) $(SRAM_MODELS) $(SIM_CELL_LIBRARIES)
+	mkdir -p $(@D)/$*
+	sed -f $< $(SIM_NETLIST) > $(@D)/$*/mikkeli_me.v
+	@if cmp -s $(SIM_NETLIST) $(@D)/$*/mikkeli_me.v; then echo "$< changes nothing"; exit 1; fi
+	$(call sim_run,reset_tb,$(RESET_BENCH) $(@D)/$*/mikkeli_me.v $(SRAM_MODELS),$(RESET_STITCHED),$@)
+
+netlist-sim-selftest: $(patsubst tests/cases/netlist_faults/%.sed,$(NETLIST_SELFTEST)/%.log,$(NETLIST_FAULT_CASES))
+	@test "$(SIM_DESIGN)" != rtl || { echo "SIM_DESIGN names no netlist"; exit 1; }
+	@$(foreach case,$(NETLIST_FAULT_CASES),$(call sim_failed,$(case),$(NETLIST_SELFTEST)/$(basename $(notdir $(case))).log);)
+
+# Scan shift through every chain of a stitched netlist, the final one unless SIM_DESIGN names the
+# placed one
 SCAN_BENCH = tests/scan/scan_tb.sv tests/mbist/tap_master.sv
-SCAN_NETLIST ?= $(SIM_NETLIST_final)
-SCAN_CHAIN_FILE ?= $(BUILD)/final/scan_chains.rpt
-SCAN_BUILD = $(BUILD)/sims/scan
+SCAN_DESIGN = $(if $(filter placed,$(SIM_DESIGN)),placed,final)
+SCAN_NETLIST ?= $(if $(filter placed final,$(SIM_DESIGN)),$(SIM_NETLIST),$(SIM_NETLIST_final))
+SCAN_CHAIN_FILE_placed = $(ORFS_RESULTS)/scan_chains.rpt
+SCAN_CHAIN_FILE_final = $(BUILD)/final/scan_chains.rpt
+SCAN_CHAIN_FILE ?= $(SCAN_CHAIN_FILE_$(SCAN_DESIGN))
+SCAN_BUILD = $(BUILD)/sims/$(SCAN_DESIGN)/scan
 
 $(SCAN_BUILD)/scan.log: $(SCAN_BENCH) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) tests/scan/chains.py $(SRAM_MODELS) $(SIM_CELL_LIBRARIES)
 	mkdir -p $(@D)

@@ -75,6 +75,10 @@ module reset_tb;
 
   always #(CLK_HALF) clk = ~clk;
 
+  // In a stitched netlist scan_out is the last cell of its chain, which functional operation leaves
+  // undefined, so it is checked only where the design ties it low
+  bit scan_stitched = 1'b0;
+
   int errors = 0;
   int reported = 0;
   int checked_cycles = 0;
@@ -113,7 +117,7 @@ module reset_tb;
       if ($isunknown({tile_ready, vec_valid, reg_ack})) begin
         error($sformatf("tile_ready is %b, vec_valid is %b, reg_ack is %b", tile_ready, vec_valid, reg_ack));
       end
-      if ($isunknown(scan_out)) begin
+      if (!scan_stitched && $isunknown(scan_out)) begin
         error($sformatf("scan_out is %b", scan_out));
       end
       if (reg_ack === 1'b0 && reg_rdata !== 32'd0) begin
@@ -189,13 +193,15 @@ module reset_tb;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 6;
     end
+    scan_stitched = $test$plusargs("scan_stitched");
     fork
       core_sequence(reset_cycles);
       tap_sequence();
     join
     errors += tap.errors;
-    $display("RESET RESULT reset_cycles=%0d checked_cycles=%0d errors=%0d result=%s",
-             reset_cycles, checked_cycles, errors, (errors == 0) ? "PASS" : "FAIL");
+    $display("RESET RESULT reset_cycles=%0d checked_cycles=%0d scan_out=%s errors=%0d result=%s",
+             reset_cycles, checked_cycles, scan_stitched ? "unchecked" : "checked", errors,
+             (errors == 0) ? "PASS" : "FAIL");
     if (errors != 0) begin
       $fatal(1, "four-state reset check failed");
     end
