@@ -43,7 +43,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final picture doc-picture check-constraints check-floorplan \
+.PHONY: all synth floorplan place cts route final picture doc-picture routed-picture doc-routed-picture check-constraints check-floorplan \
   check-floorplan-faults equivalence early ci-flow ci-function ci clean FORCE
 all: place
 
@@ -68,7 +68,7 @@ LAYOUT_SETTINGS = $(LAYOUT_CONFIG) flow/settings.tcl tools/tools.mk
 FLOORPLAN_HOOKS = flow/macros.tcl flow/macro_place.tcl flow/pin_order.tcl flow/pins.tcl flow/tapcell.tcl \
   flow/power.tcl flow/clock_roots.tcl flow/scan_swap.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/place_repair.tcl flow/scan_trace.tcl flow/place_views.tcl
-CTS_HOOKS = flow/cts_sram_clocks.tcl flow/cts_repair.tcl
+CTS_HOOKS = flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow/mikkeli_me_flow.sdc
 FINAL_HOOKS = flow/rc.tcl flow/final_views.tcl
 BOTH_CORNERS = CORNERS="slow fast"
 
@@ -135,6 +135,19 @@ picture: $(PICTURE)
 
 doc-picture: $(PICTURE)
 	cp $(PICTURE) doc/images/placed.png
+
+# Picture of the routed design
+ROUTED_PICTURE = $(BUILD)/images/routed.png
+
+$(ROUTED_PICTURE): $(BUILD)/final/mikkeli_me.def flow/picture.tcl flow/shrink_png.py
+	@mkdir -p $(@D)
+	$(call run_openroad,flow/picture.tcl,$(BUILD)/images/routed_picture.log,$(VIEWS) DEF_FILE=$< IMAGE=$(@D)/routed_full.png)
+	python3 flow/shrink_png.py --factor 3 $(@D)/routed_full.png $@
+
+routed-picture: $(ROUTED_PICTURE)
+
+doc-routed-picture: $(ROUTED_PICTURE)
+	cp $(ROUTED_PICTURE) doc/images/routed.png
 
 # Every endpoint constrained, every object of the SDC found, macros legal, supply grids connected
 check-constraints: $(ORFS_RESULTS)/3_place.odb

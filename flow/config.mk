@@ -8,10 +8,11 @@ export PLATFORM = asap7
 
 # Design
 # Synthesis runs outside the flow, so the flow starts from our netlist and the functional constraints.
-# The SDC is read again from its own folder after clock tree synthesis, under a name the flow leaves alone.
+# After clock tree synthesis the layout's own SDC is read, under a name the flow leaves alone. It leaves
+# scan_en and test_mode free, so that hold repair covers the paths of every mode.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/mikkeli_me.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/mikkeli_me_func.sdc
-export MIKKELI_SDC = $(SDC_FILE)
+export MIKKELI_SDC = $(FLOW_DIR)/mikkeli_me_flow.sdc
 
 # Libraries: LVT and RVT at the slow corner, LVT first for ties, taps and fill
 export ASAP7_USE_VT = LVT RVT
@@ -25,19 +26,22 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# 1.4:1 with the long edge south: 781 rows of 0.27 um and 5483 sites of 0.054 um, with a margin of
-# four rows all round. The core holds the 68,720-cell netlist at 50% placed, which leaves the clock
-# tree and hold buffers room under the 53% that the routed design must meet.
-CORE_ROWS = 781
-CORE_SITES = 5483
+# 1.4:1 with the long edge south: 761 rows of 0.27 um and 5343 sites of 0.054 um, with a margin of
+# four rows all round, so the die is 290.68 x 207.63 um. The first routed run at LANES=4 held 31,443 um2
+# of cells, taps and macros, and this core of 59,283 um2 puts that at 53%. With a margin of four rows
+# the die keeps 1.4:1 when the sites are seven times the rows plus 16.
+CORE_ROWS = 761
+CORE_SITES = 5343
 CORE_MARGIN_UM = 1.08
 core_width := $(shell awk 'BEGIN { printf "%.3f", $(CORE_SITES) * 0.054 }')
 core_height := $(shell awk 'BEGIN { printf "%.3f", $(CORE_ROWS) * 0.27 }')
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { printf "%.3f %.3f", $(core_width) + 2 * $(CORE_MARGIN_UM), $(core_height) + 2 * $(CORE_MARGIN_UM) }')
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell awk 'BEGIN { printf "%.3f %.3f", $(core_width) + $(CORE_MARGIN_UM), $(core_height) + $(CORE_MARGIN_UM) }')
 
+# Signals on M2 to M7, clock trunks on M4 to M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
 
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -53,11 +57,19 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_views.tcl
 
 # Clock tree
-# The SRAM clock pins leave the tree while it is built and join the register tree after it, and the
-# port budgets follow the tree, so the SDC is read again before timing repair.
+# The SRAM clock pins leave the tree while it is built and join the register tree after it, each on a
+# buffer of its own a few levels up. The port budgets follow the tree, so the SDC is read again before
+# timing repair.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree builder trades skew for slack unless bounded. The sign-off keeps port registers within
+# 5% of the period (47 ps) of their mean arrival.
+export CTS_ARGS = -max_skew 25
+
+# Hold is repaired a little past zero, because the extracted wires at sign-off differ from the estimates
+export HOLD_SLACK_MARGIN = 5
 
 # Routing and final views
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rc.tcl

@@ -13,3 +13,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
+
+# Clock wires are priced as M5 while the tree is built. The platform's clock value (51 ohm/um) is
+# nearly three times that layer's, and would buy a deeper tree than the routed one needs.
+set_wire_rc -clock -layer M5

@@ -1,4 +1,4 @@
-# Picture of the placed design, cells and macros without the power grid
+# Picture of a layout: cells, macros and signal wires, without the power grid
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

@@ -82,8 +82,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set inst [lindex $entry 0]
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {$previous ne "" && $root ne [clock_root [[$previous findITerm CLK] getNet]]} {
+      # The net takes a name of its own, because a netlist reader refuses a wire and a cell of one name
       set latch [odb::dbInst_create $block $lockup "scan_lockup_$lockups"]
-      set latch_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_out_$lockups"]
       [$latch findITerm D] connect $shift_net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm Q] connect $latch_net

@@ -19,13 +19,14 @@ proc scan_index {block lockup_master} {
     } elseif {[scan_lockup $inst $lockup_master]} {
       set net [[$inst findITerm D] getNet]
       set entry [list pin [$inst findITerm D] 0]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      # Repair may buffer a shift net with a clock inverter (CKINVDC) too
       set net [[$inst findITerm A] getNet]
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} {
         continue
       }
-      set entry [list through $output [string match INV* $master]]
+      set entry [list through $output [regexp {^(INV|CKINV)} $master]]
     } else {
       continue
     }

@@ -35,3 +35,7 @@ set scan_length_tolerance 0.02
 set lockup_master DLLx1_ASAP7_75t_R
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
+
+# Bumps above the M9 straps, VDD and VSS alternating
+set bump_pitch 50.0
+set bump_pad 16.0
