@@ -43,7 +43,9 @@ asynchronous and at most 25 MHz. ``rst_n`` may be asserted and released at any t
 its edges are synchronized inside, but it acts only while ``clk`` runs and must stay low across two
 rising ``clk`` edges to be seen for certain. The neighbour sees ``tile_ready`` and ``vec_valid``
 fall at the third rising ``clk`` edge after ``rst_n`` falls, and transfers at that edge and the ones
-before it still complete. ``trst_n`` resets only the TAP.
+before it still complete. ``trst_n`` resets only the TAP. It is released with ``tms`` high, as
+IEEE 1149.1 expects, so the controller stays in Test-Logic-Reset whichever ``tck`` edge the
+release meets.
 
 In functional operation ``scan_en`` must be 0. ``rst_n`` reaches only its synchronizer in every mode,
 so in scan capture too the core reset follows it three ``clk`` edges late, and the tester can also

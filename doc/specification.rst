@@ -353,8 +353,9 @@ core at 53% utilization                                    about 61,100
 =========================================================  ================
 
 The logic area is the first synthesis' own figure (the first outline, 265 x 190 um, assumed 52,000
-cells, design review DR-8). At 1.4:1 the table gives a core of about 292 x 209 um, and the flow
-uses a core of 296.1 x 210.9 um in a die of 298.2 x 213.0 um until the routed run sets the outline. Two 84 um macros
+cells, design review DR-8). At 1.4:1 the table gives a core of about 292 x 209 um. The first routed
+run held 31,443 um2 of cells, taps and macros, and the outline set from it is a core of 288.52 x
+205.47 um (761 rows of 5,343 sites) in a die of 290.68 x 207.63 um, which puts that area at 53%. Two 84 um macros
 and a band of logic do not stack in 198 um, so the macros form one band along the north edge and one
 row of tile macros in the middle of the south edge (design review DR-10). A facing pair of 256x128
 macros with its 12 um pin channel is 2 x 16.72 + 12 = 45.4 um wide. The north band holds the two
