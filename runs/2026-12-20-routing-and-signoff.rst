@@ -136,3 +136,22 @@ clock and 1.8 mW of leakage at the typical corner. The macros take 19,112 um2.
 Not checked or not met: the crossing entries (open), the SRAM timing beyond its typical view, and
 the decks' density rules, which the configuration does not ask for. The DRC deck ran on 132 of the
 die's windows, as the sign-off does for a die this size.
+
+Sign-off run 4
+--------------
+
+The crossings got their entries in the sign-off configuration (commit ``bbd7b47``): the reset
+synchronizer of ``rst_n``, the two-flop synchronizers of the BIST start, done and running levels,
+the fail flags qualified by the synchronized done, and ``trst_n`` as the TAP's own reset, released
+with ``tms`` high. The fourth whole run, on the same routed design as run 3, passed::
+
+    PASS  crossings    12 of 12 items passed, 400 s
+    PASS  slack        105 of 105 items passed, 1076 s
+    PASS  clocks       40 of 40 items passed, 2136 s
+    PASS  drc          3 of 3 items passed, 2309 s
+            note: the deck ran on 126 of the die's 630 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 2420 s
+    SIGNOFF PASS mikkeli_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal run 3's (runs/signoff.csv is unchanged by its --record). The layout was built
+before two comment-only edits to the flow settings, so the next make rebuilds it from the floorplan.
