@@ -113,14 +113,15 @@ test=reset_core        disrupt    ``rst_n`` alone between clk edges while a beat
                                   reads the reset value. SCRATCH clears, the TAP keeps
                                   SCAN_CONFIG, and the second segment is exact
 test=reset_tap         disrupt    BYPASS, IDCODE and SCAN_CONFIG, also through Pause-DR and    DR-5, DR-20
-                                  Pause-IR. A whole BIST (tile_ready low for at least
-                                  10,243 cycles, the least that March C- allows), which
-                                  leaves MBIST_CONTROL at 1. Then ``trst_n`` alone in
-                                  mid-traffic: IDCODE is read from the first tck edge after
-                                  release, SCAN_CONFIG and MBIST_CONTROL read 0,
-                                  MBIST_STATUS reads done and clean, STATUS never shows BIST
-                                  and the vectors go on. Last, ``trst_n`` during a second
-                                  BIST, which must run to its end and report clean
+                                  Pause-IR. A whole BIST, with tile_ready low for exactly
+                                  10,247 cycles (the 10,246 of a run that the interface
+                                  gives, and the edge at which the loader's ready register
+                                  leaves reset), which leaves MBIST_CONTROL at 1. Then
+                                  ``trst_n`` alone in mid-traffic: IDCODE is read from the
+                                  first tck edge after release, SCAN_CONFIG and MBIST_CONTROL
+                                  read 0, MBIST_STATUS reads done and clean, STATUS never
+                                  shows BIST and the vectors go on. Last, ``trst_n`` during a
+                                  second BIST, which must run to its end and report clean
 test=bist              disrupt    BIST started through the TAP in mid-block. While STATUS      DR-6, DR-23
                                   shows BIST, ``tile_ready`` and ``vec_valid`` are 0. The
                                   block in progress is lost, the next first beat starts
@@ -173,41 +174,59 @@ Mutants
 
 The sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic,
 against bars of 26 and 14 caught. Besides the default draw we ran two more with ``--seed 1`` and
-``--seed 2``. A draw takes six to eight minutes with ``-j 6``.
+``--seed 2``. A draw took 11 to 20 minutes with three running side by side.
 
 =======  ==========  =========  =============================================================
 Draw     All         Control    Run
 =======  ==========  =========  =============================================================
-default  29 of 30    18 of 20   the sign-off run above
-seed 1   29 of 30    17 of 20   ``signoff run signoff/mikkeli_me.toml --only mutants --seed 1``
+default  29 of 30    19 of 20   the sign-off run above
+seed 1   28 of 30    18 of 20   ``signoff run signoff/mikkeli_me.toml --only mutants --seed 1``
 seed 2   29 of 30    18 of 20   ``signoff run signoff/mikkeli_me.toml --only mutants --seed 2``
 =======  ==========  =========  =============================================================
 
-Five survivors of the extra draws are now caught. A low bit lost from a twiddle product of the
-second FFT stage, and a bit of the rsqrt seed square, each change the surface by a few steps, which
-only the unrelated tiles of the shift case turn into other candidates. A bit of the picker's
-compare with the bin below the centre is caught by the shift case's vertical half-pixel block. A
-bit of own candidate 2 in the candidate memory word needs that candidate to win a block and the
-block below to read it, which the narrow frame of the frame case does. A wrong reset value of
-``reg_rdata`` is caught by the port rule on ``reg_rdata``. We checked each new test against the
-mutant itself, and the generator checks that each new block still shows what it was picked for.
+Five survivors of earlier extra draws are caught by the cases. A low bit lost from a twiddle
+product of the second FFT stage, and a bit of the rsqrt seed square, each change the surface by a
+few steps, which only the unrelated tiles of the shift case turn into other candidates. A bit of
+the picker's compare with the bin below the centre is caught by the shift case's vertical
+half-pixel block. A bit of own candidate 2 in the candidate memory word needs that candidate to
+win a block and the block below to read it, which the narrow frame of the frame case does. A wrong
+reset value of ``reg_rdata`` is caught by the port rule on ``reg_rdata``. We checked each new test
+against the mutant itself, and the generator checks that each new block still shows what it was
+picked for.
 
-The survivors that remain, three of the default draw, four of seed 1 and three of seed 2, are
-listed in ``tb/pending`` with the reason why no input reaches them or why they change no output.
-For the seven of the extra draws we also ran all ten runs with each mutant on and compared a
-checksum of every output port at every clk edge with the run without it, and they matched.
-Among them are two clock gate enables (a stuck-at-1 term of the best-error hold register and a
-lost reset term of a lane's difference rows), an address bit that swaps best-error rows for reads
-and writes alike, and a column scan that could restart only if columns came faster than one in 64
-cycles.
+Bit 2 of the BIST drain count stuck at 1 ends a run four cycles early, two cycles after its last
+read instead of six, so the fail flags never see the last three reads of the candidate memory. The
+reset_tap run now holds BIST to its exact length and fails with it (``BIST held the streams for
+10243 cycles``). The memory BIST simulation shows what the mutant costs. Its run ``u_cand_late``
+sets bit 0 of the candidate memory's word 255 only after the fifth write to that word, the w0 of
+the fifth March element, so that only the final r0 pass can find it. The run names ``u_cand`` on
+the RTL and no macro with the mutant on. With the mutant the same fault is still found in word
+252 and missed in word 253. The mutant is kept as a bad input of ``make mbist-sim-selftest``.
+
+The FFT engine's busy term (``running || input_valid || first_busy || second_busy`` stuck at 0)
+survives the bench, because the transform control feeds every pass as 4,096 consecutive samples. A
+probe over the ten runs saw 17,043 cycles in which only the first stages held samples, all of them
+with ``in_valid`` high, so the engine's clock never stopped early. The engine's unit bench feeds
+transforms with gaps and catches it. With the mutant on, ``tests/unit/fft_engine/run.sh BUILD 200``
+(346 transforms, 200 of them random) reports ``busy low with samples inside`` from cycle 8 and
+12,750 wrong samples.
+
+The survivors that no bench catches, one of the default draw, four of seed 1 and three of seed 2,
+are listed in ``tb/pending`` with the reason why no input reaches them or why they change no
+output, measured at LANES = 4. For each of them we ran all ten runs with the mutant on and compared
+a checksum of every output port at every clk edge with the run without it, and they matched. The
+pipeline enable and the difference-row gate were changed in every lane at once for this. The same
+checksum differs in the bist run with the drain mutant on. The row of the best-error hold
+register's clock gate was dropped, because its mutant is no longer in any of the three draws.
 
 Not covered
 -----------
 
 * The scan ports and ``test_mode`` are not exercised here. The scan shift simulation covers them
   on the final netlist.
-* The bench cannot inject a fault into a macro, so the BIST fail flags are seen only clean. The
-  MBIST simulation puts a stuck bit into each macro in turn.
+* The bench's runs plant no fault in a macro, so the BIST fail flags are seen only clean. The
+  MBIST simulation puts a stuck bit into each macro in turn, and one more into the candidate
+  memory's last word that only the final r0 pass of March C- can find.
 * Gate-level runs of this bench (the sign-off's gatesim check) need the synthesized and final
   netlists and have not been run yet.
 * The TAP's Exit2-to-Update paths and BYPASS with instruction codes other than 0xF are not used.

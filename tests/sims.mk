@@ -79,13 +79,17 @@ endef
 sims: mbist-sim reset-sim
 sims-selftest: mbist-sim-selftest reset-sim-selftest scan-sim-selftest
 
-# Memory BIST: a clean run and a stuck bit in each macro, named by its wrapper instance
+# Memory BIST: a clean run and a stuck bit in each macro, named by its wrapper instance. The run
+# u_cand_late sets bit 0 of the candidate memory's last word only after its fifth write, the w0 of
+# the fifth March element, so that only the final r0 pass can find it.
 MBIST_BENCH = tests/mbist/mbist_tb.sv tests/mbist/tap_master.sv
 MBIST_FAULTS = u_tile0a u_tile0b u_tile1a u_tile1b u_tr0 u_tr1 u_tr2 u_tr3 u_sp0 u_sp1 u_sp2 u_sp3 u_besterr u_cand
-MBIST_LOGS = $(foreach run,clean $(MBIST_FAULTS),$(SIM_BUILD)/mbist/$(run).log)
+MBIST_LATE_FAULT = +sram_fault=u_cand +sram_fault_word=255 +sram_fault_after=5
+MBIST_LOGS = $(foreach run,clean $(MBIST_FAULTS) u_cand_late,$(SIM_BUILD)/mbist/$(run).log)
+mbist_args = $(if $(filter clean,$(1)),,$(if $(filter u_cand_late,$(1)),$(MBIST_LATE_FAULT),+sram_fault=$(1)))
 
 $(SIM_BUILD)/mbist/%.log: $(MBIST_BENCH) $(SIM_DESIGN_SOURCES) $(SIM_CELL_LIBRARIES)
-	$(call sim_run,mbist_tb,$(MBIST_BENCH) $(SIM_DESIGN_SOURCES),$(if $(filter clean,$*),,+sram_fault=$*),$@)
+	$(call sim_run,mbist_tb,$(MBIST_BENCH) $(SIM_DESIGN_SOURCES),$(call mbist_args,$*),$@)
 
 mbist-sim: $(MBIST_LOGS)
 	$(PYTHON) tests/mbist/table.py $^

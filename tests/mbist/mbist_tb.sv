@@ -119,7 +119,16 @@ module mbist_tb;
     end
     expected_flags = '0;
     if (expected >= 0) begin
+      int word;
+      int after;
       expected_flags[expected] = 1'b1;
+      if (!$value$plusargs("sram_fault_word=%d", word)) begin
+        word = 5;
+      end
+      if (!$value$plusargs("sram_fault_after=%d", after)) begin
+        after = 0;
+      end
+      $display("MBIST fault in %s, bit 0 of word %0d stuck at 1 after %0d writes to it", fault, word, after);
     end
 
     // Both resets with both clocks running

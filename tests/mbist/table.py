@@ -7,6 +7,8 @@ import sys
 
 MACROS = ["u_tile0a", "u_tile0b", "u_tile1a", "u_tile1b", "u_tr0", "u_tr1", "u_tr2", "u_tr3",
           "u_sp0", "u_sp1", "u_sp2", "u_sp3", "u_besterr", "u_cand"]
+# Runs with a fault that only the last March element finds, and the macro each one names
+LATE = {"u_cand_late": "u_cand"}
 RESULT = re.compile(r"MBIST RESULT fault=(\S+) cycles=(\d+) flags=(\S+) failing=(\S+) result=(\w+)")
 STATUS = re.compile(r"^simulator exit status (\d+)$", re.M)
 
@@ -34,12 +36,12 @@ def read_run(path):
 def main(paths):
     rows = [read_run(path) for path in paths]
     runs = [row["run"] for row in rows]
-    missing = [name for name in ["clean"] + MACROS if name not in runs]
+    missing = [name for name in ["clean"] + MACROS + list(LATE) if name not in runs]
 
-    print(f"{'run':<10} {'expected':<10} {'failing':<24} {'cycles':>7}  result")
+    print(f"{'run':<12} {'expected':<10} {'failing':<24} {'cycles':>7}  result")
     for row in rows:
-        expected = "none" if row["run"] == "clean" else row["run"]
-        print(f"{row['run']:<10} {expected:<10} {row['failing']:<24} {row['cycles']:>7}  {row['result']}"
+        expected = "none" if row["run"] == "clean" else LATE.get(row["run"], row["run"])
+        print(f"{row['run']:<12} {expected:<10} {row['failing']:<24} {row['cycles']:>7}  {row['result']}"
               + (f"  ({row['note']})" if row["note"] else ""))
     passed = sum(row["result"] == "PASS" for row in rows)
     print(f"{passed} of {len(rows)} runs passed")
