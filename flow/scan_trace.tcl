@@ -1,5 +1,7 @@
 # Scan chains as the netlist wires them, from each scan input to its scan output
 
+source [file join [file dirname [info script]] clock_roots.tcl]
+
 # Lockup latches by the cell family of the stitching master, since repair may size them or change
 # their threshold flavour
 proc scan_lockup {inst lockup_master} {
@@ -66,10 +68,12 @@ proc scan_next_stages {index net} {
 }
 
 # Follows one chain. Returns a dict: cells (instances in shift order), lockups (latch instances),
-# inversions, ended (1 if it reached its own scan output) and fault (text, empty if none).
+# order (both kinds in shift order, each {cell|lockup instance}), inversions, ended (1 if it reached
+# its own scan output) and fault (text, empty if none).
 proc scan_trace_chain {block index chain lockup_master limit} {
   set cells {}
   set lockups {}
+  set order {}
   set ended 0
   set fault ""
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -94,21 +98,49 @@ proc scan_trace_chain {block index chain lockup_master limit} {
     set inst [$stage getInst]
     if {[scan_lockup $inst $lockup_master]} {
       lappend lockups $inst
+      lappend order [list lockup $inst]
       set net [[$inst findITerm Q] getNet]
       continue
     }
     lappend cells $inst
+    lappend order [list cell $inst]
     incr inversions
     set net [[$inst findITerm QN] getNet]
   }
   if {!$ended && $fault eq ""} {
     set fault "chain $chain never reaches scan_out\[$chain\]"
   }
-  return [dict create cells $cells lockups $lockups inversions $inversions ended $ended fault $fault]
+  return [dict create cells $cells lockups $lockups order $order inversions $inversions ended $ended \
+    fault $fault]
 }
 
-# Writes the chain definition that the scan shift simulation reads
+# Clock root of a clock pin in the terms of the lockup insertion: the clock port, or else the cell
+# that drives the root net (a clock gate), or the root net itself when nothing drives it
+proc scan_clock_root {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "none"
+  }
+  set root [clock_root $net]
+  if {[$block findBTerm $root] ne "NULL"} {
+    return $root
+  }
+  set root_net [$block findNet $root]
+  if {$root_net ne "NULL"} {
+    set driver [clock_driver $root_net]
+    if {$driver ne "NULL"} {
+      return [[$driver getInst] getName]
+    }
+  }
+  return $root
+}
+
+# Writes the chain definition that the scan shift simulation reads and that goes to chip integration
 proc write_scan_chains {block file chain_count lockup_master} {
+  # Roots are looked up afresh, since repair after stitching may have buffered a clock net that an
+  # earlier lookup kept
+  array unset ::clock_root_of
+
   set scan_total 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -117,7 +149,11 @@ proc write_scan_chains {block file chain_count lockup_master} {
   }
   set index [scan_index $block $lockup_master]
   set channel [open $file w]
-  puts $channel "# Scan chains of mikkeli_me in shift order, the cell next to scan_in first"
+  puts $channel "# Scan chains of [$block getName] in shift order, the cell next to scan_in first"
+  puts $channel "# Written by write_scan_chains (flow/scan_trace.tcl) from the layout database"
+  puts $channel "# cell NAME MASTER root ROOT"
+  puts $channel "# lockup NAME MASTER from ROOT to ROOT"
+  puts $channel "# A root is the clock port, or the clock gate cell, that the clock pin hangs on through the tree"
   set faults {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set trace [scan_trace_chain $block $index $chain $lockup_master $scan_total]
@@ -127,8 +163,27 @@ proc write_scan_chains {block file chain_count lockup_master} {
     puts $channel [format "chain %d scan_in\[%d\] scan_out\[%d\] length %d lockups %d inversions %d" \
       $chain $chain $chain [llength [dict get $trace cells]] [llength [dict get $trace lockups]] \
       [dict get $trace inversions]]
-    foreach inst [dict get $trace cells] {
-      puts $channel [$inst getName]
+
+    # A lockup names the root it launches on and the root of the cell after it
+    set stages [dict get $trace order]
+    for {set position 0} {$position < [llength $stages]} {incr position} {
+      lassign [lindex $stages $position] kind inst
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set root [scan_clock_root $block [$inst findITerm CLK]]
+      if {$kind eq "cell"} {
+        puts $channel "cell $name $master root $root"
+        continue
+      }
+      set next "none"
+      foreach stage [lrange $stages [expr {$position + 1}] end] {
+        lassign $stage next_kind next_inst
+        if {$next_kind eq "cell"} {
+          set next [scan_clock_root $block [$next_inst findITerm CLK]]
+          break
+        }
+      }
+      puts $channel "lockup $name $master from $root to $next"
     }
   }
   close $channel

@@ -148,9 +148,11 @@ SCAN_CHAIN_FILE_final = $(BUILD)/final/scan_chains.rpt
 SCAN_CHAIN_FILE ?= $(SCAN_CHAIN_FILE_$(SCAN_DESIGN))
 SCAN_BUILD = $(BUILD)/sims/$(SCAN_DESIGN)/scan
 
+# The definition is copied first, so that the hand-off takes exactly the file that was simulated
 $(SCAN_BUILD)/scan.log: $(SCAN_BENCH) $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) tests/scan/chains.py $(SRAM_MODELS) $(SIM_CELL_LIBRARIES)
 	mkdir -p $(@D)
-	$(PYTHON) tests/scan/chains.py $(SCAN_CHAIN_FILE) --netlist $(SCAN_NETLIST) --args $(@D)/chains.args
+	cp $(SCAN_CHAIN_FILE) $(@D)/scan_chains.rpt
+	$(PYTHON) tests/scan/chains.py $(@D)/scan_chains.rpt --netlist $(SCAN_NETLIST) --args $(@D)/chains.args
 	$(call sim_run,scan_tb,$(SCAN_BENCH) $(SCAN_NETLIST) $(SRAM_MODELS),$$(cat $(@D)/chains.args),$@)
 
 scan-sim: $(SCAN_BUILD)/scan.log

@@ -2,4 +2,4 @@
 # target: chains
 # expect: u_assign/lane_reg_2_ .* is on no chain
 /^chain 15 /s/length 4/length 3/
-/^u_assign\/lane_reg_2_$/d
+/^cell u_assign\/lane_reg_2_ /d
