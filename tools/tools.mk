@@ -35,7 +35,8 @@ define run_orfs
 	@mkdir -p $(ORFS_LOGS)
 	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
 	  WORK_HOME=$(WORK_HOME) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
-	  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(2) \
+	  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  PLATFORM_TCL=$(CURDIR)/tools/layout_hooks.tcl $(2) \
 	  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc $(1) \
 	  > $(ORFS_LOGS)/make_$(firstword $(1)).log 2>&1 \
 	  || (tail -40 $(ORFS_LOGS)/make_$(firstword $(1)).log; exit 1)
