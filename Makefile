@@ -64,7 +64,7 @@ synth: $(NETLIST)
 
 # Layout stages. Each stamp holds the previous stage's stamp, so a change reruns every later stage.
 STAMPS = $(BUILD)/stamps
-LAYOUT_SETTINGS = $(LAYOUT_CONFIG) flow/settings.tcl tools/tools.mk
+LAYOUT_SETTINGS = $(LAYOUT_CONFIG) flow/settings.tcl tools/tools.mk tools/layout_hooks.tcl
 FLOORPLAN_HOOKS = flow/macros.tcl flow/macro_place.tcl flow/pin_order.tcl flow/pins.tcl flow/tapcell.tcl \
   flow/power.tcl flow/clock_roots.tcl flow/scan_swap.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/place_repair.tcl flow/scan_trace.tcl flow/place_views.tcl

@@ -65,11 +65,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The tree builder trades skew for slack unless bounded. The sign-off keeps port registers within
-# 5% of the period (47 ps) of their mean arrival.
-export CTS_ARGS = -max_skew 25
+# 5% of the period (47 ps) of their mean arrival. Left to itself it builds the tree of RVT buffers,
+# which are about a fifth slower than LVT at the slow corner and set 420 ps of insertion delay.
+CTS_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -max_skew 25 -buf_list {$(foreach cell,$(CTS_BUFFERS),$(cell)_ASAP7_75t_L)}
 
-# Hold is repaired a little past zero, because the extracted wires at sign-off differ from the estimates
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 10 ps and no further. Repair stops at the margin, and the extracted wires at
+# sign-off took up to 6 ps from the estimates of global route (a scan input port's path).
+export HOLD_SLACK_MARGIN = 10
 
 # Routing and final views
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rc.tcl
