@@ -4,6 +4,7 @@
 SIGNOFF_CONFIG = signoff/mikkeli_me.toml
 SIGNOFF_LIMITS = signoff/mikkeli_me.limits.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_OWN = $(BUILD)/signoff-own
 SIM_JOBS ?= 4
 
@@ -110,7 +111,8 @@ signoff: final
 	@mkdir -p $(SIGNOFF_OWN)
 	@printf '%-22s %-15s %7s  %s\n' check result time summary > $(SIGNOFF_OWN)/table
 	@start=$$(date +%s); \
-	  signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(SIGNOFF_OUT) \
+	  signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
+	    --out $(SIGNOFF_OUT) \
 	    > $(SIGNOFF_OWN)/signoff.log 2>&1 && status=0 || status=$$?; \
 	  echo $$status > $(SIGNOFF_OWN)/signoff.status; \
 	  verdict=$$(grep -E -o 'SIGNOFF [A-Z]+' $(SIGNOFF_OWN)/signoff.log | tail -1); \
