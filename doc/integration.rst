@@ -1,10 +1,37 @@
 Mikkeli-ME integration notes
 ============================
 
-``mikkeli_me`` abuts the frame-store interface unit on its long south edge, which carries the tile
-and vector streams. Clock, reset, register port, scan and TAP pins are on the west edge, and
-nothing enters from the north or east. The ports, registers and TAP instructions are in the
-interface document, and the plan in the specification.
+``mikkeli_me`` is one flat ASAP7 block that abuts the frame-store interface unit with its long south
+edge, which carries the tile and vector streams. Clock, reset, register port, scan and TAP pins are
+on the west edge, and nothing enters from the north or east. These notes are for the chip team that
+places, powers, times and tests the block from its hand-off views. The ports, registers and TAP
+instructions are in the interface document, and the plan behind the figures below in the
+specification.
+
+``make handoff`` builds every view into ``build/handoff/`` from the final layout and fails unless
+their checks pass.
+
+Outline
+-------
+
+The die is 290.682 x 207.630 um with the long edge south. The core is inset by 1.08 um (four rows)
+on every side and is 288.522 x 205.470 um, 761 rows of 0.27 um by 5,343 sites of 0.054 um. The
+specification derives this outline in Floorplan and power. All coordinates here and in the hand-off
+files count from the die's lower-left corner.
+
+The fourteen SRAMs form a band along the north edge and a row of four in the middle of the south
+half. Each sits in its wrapper as ``u_macro``, so the tile A macro of buffer 0 is
+``u_tile0a.u_macro`` in the netlist.
+
+==============================  ==================  ===================
+Wrappers                        Macro               Place
+==============================  ==================  ===================
+``u_tile0a`` to ``u_tile1b``    fakeram_256x128     south row
+``u_tr0`` to ``u_tr3``          fakeram_256x128     north band
+``u_sp0`` to ``u_sp3``          fakeram_256x128     north band
+``u_besterr``                   fakeram7_64x256     north band
+``u_cand``                      fakeram_256x64      north band, east end
+==============================  ==================  ===================
 
 Pins
 ----
@@ -27,56 +54,311 @@ west   south to north          ``scan_in[0]``, ``scan_out[0]`` and so on to ``sc
                                ``tdi``, ``tdo``, ``trst_n``
 =====  ======================  ============================================================
 
-The south edge has 212 pins and the west edge 115. ``flow/pin_order.tcl`` holds this order, and
-the pin-order view records it.
+The south edge has 212 pins on M5, six tracks (0.288 um) apart. The 146 tile pins end about 8 um
+west of the tile row and the 66 vector pins start 8 um east of it, so each group sits next to the
+logic it serves. The west edge has 115 pins on M4, 0.96 um apart. Every signal pin is a 0.024 x
+0.084 um shape at the die edge. ``flow/pin_order.tcl`` holds the order, ``flow/pins.tcl`` places
+the pins, and the pin table of the hand-off gives the edge, layer, offset along the edge and centre
+of each one as the final layout has it.
 
-Power arrives on M8 and M9 from bumps on a 50 um grid, VDD and VSS alternating as a checkerboard,
-and the block draws its supplies only there. The block's own grid is held to a static drop of 2.4%
-at the sustained workload's power, so the chip must fit its own share of the 3% limit into the
-package and bump network.
+Power
+-----
+
+The block takes VDD and VSS from its M8 and M9 straps alone, and the chip feeds them from bumps
+above. Below the straps the block has M1 and M2 rails along the rows, M5 and M6 straps 5.4 um apart
+and M7 straps 10.8 um apart (``flow/power.tcl``).
+
+=====  ==========  ======  ====================================  ====================================
+Layer  Direction   Width   VDD centres                           VSS centres
+=====  ==========  ======  ====================================  ====================================
+M9     vertical    1.6 um  x = 8.58 um, then every 10 um to      x = 3.58 um, then every 10 um to
+                           288.58 um (29 straps)                 283.58 um (29 straps)
+M8     horizontal  1.6 um  y = 8.58 um, then every 10 um to      y = 3.58 um, then every 10 um to
+                           198.58 um (20 straps)                 203.58 um (21 straps)
+=====  ==========  ======  ====================================  ====================================
+
+The M9 straps run from y = 1.071 to 206.559 um and the M8 straps across the core. In the DEF the
+supply pins are the M9 straps, and the abstract adds the M8 straps as a second port of each.
+
+The block was signed off with bumps on a 50 um grid with 16 um pads, VDD and VSS alternating as a
+checkerboard. ``flow/bump_sources.tcl`` centres as many whole pads on the die as it holds, which is
+6 columns by 4 rows at x = 20.341 + 50i um and y = 28.815 + 50j um. A bump is VDD where i + j is
+even, so the south-west one is VDD. Each bump feeds the M9 straps of its own net under its pad, and
+the script writes those points into ``power.sources`` of the sign-off configuration. The chip must
+put its bumps at these positions, or the block's drop figure no longer applies.
+
+The specification (Floorplan and power) sets the limit at 3% static drop per rail at 1.25 times the
+power of a full-rate, high-detail stream. Drop scales with current, so the sign-off holds the block
+to 2.4% at the workload's own power. The analysis takes the points under the pads as ideal supplies,
+so the drop in the bumps, the package and the chip's own network is not part of the block's figure
+and must be budgeted by the chip. The measured drop of each rail is in the project README, Targets
+and results.
+
+Over the block
+~~~~~~~~~~~~~~
+
+The block routes signals on M2 to M7 and puts its supply straps on M8 and M9 over the whole core.
+The abstract therefore obstructs every layer from M1 to M9 over the whole outline, with a cut-out of
+one spacing around each pin and strap so that the chip's router can reach them. The chip routes no
+signal across the block. Only the layers above M9 (V9 and Pad) are free, and the bump connection
+comes down through them onto the M9 straps.
 
 Clocks and resets
 -----------------
 
-``clk`` arrives as a single clock at 941 ps with at most 28 ps of setup uncertainty. ``tck`` is
-asynchronous and at most 25 MHz. ``rst_n`` may be asserted and released at any time, since both of
-its edges are synchronized inside, but it acts only while ``clk`` runs and must stay low across two
-rising ``clk`` edges to be seen for certain. The neighbour sees ``tile_ready`` and ``vec_valid``
-fall at the third rising ``clk`` edge after ``rst_n`` falls, and transfers at that edge and the ones
-before it still complete. ``trst_n`` resets only the TAP. It is released with ``tms`` high, as
-IEEE 1149.1 expects, so the controller stays in Test-Logic-Reset whichever ``tck`` edge the
-release meets.
+=====  ==========================================  ===================  ==========================
+Clock  Period                                      Uncertainty          Use
+=====  ==========================================  ===================  ==========================
+clk    941 ps (1.0625 GHz), 10 ns in scan shift    28 ps setup, 8 ps    core logic, SRAMs, BIST
+                                                   hold
+tck    40 ns (25 MHz) at most, asynchronous to     28 ps setup, 8 ps    TAP
+       ``clk``                                     hold
+=====  ==========================================  ===================  ==========================
 
-In functional operation ``scan_en`` must be 0. ``rst_n`` reaches only its synchronizer in every mode,
-so in scan capture too the core reset follows it three ``clk`` edges late, and the tester can also
-load the reset register through the chains.
+The uncertainty is the same in every mode, and the jitter of the chip's clocks at the block's pins
+must fit in the setup figure. Every input, ``clk`` among them, was timed as driven by a
+BUFx4_ASAP7_75t_R with 4 fF on the pin, and every output drives 4 fF. The chip's driver at
+``clk`` should be at least that strong, so that the slew entering the tree is no worse than
+the one the block was signed off with.
+
+Inside the block ``clk`` passes a buffer tree to every register and SRAM clock pin. Its mean
+insertion delay and skew at the slow corner are in the project README, Targets and results. The
+sign-off keeps every port register within 5% of the period of the mean arrival (47 ps for ``clk``).
+
+``rst_n`` may be asserted and released at any time and needs no timing relation to ``clk``. Both of
+its edges are synchronized inside, through two flops and one more register, so it acts only while
+``clk`` runs and must stay low across two rising ``clk`` edges to be seen for certain. Any low level
+that a rising edge samples can start a reset, so the chip drives it free of glitches. The neighbour
+sees ``tile_ready`` and ``vec_valid`` fall at the third rising ``clk`` edge after ``rst_n`` falls,
+and transfers at that edge and the ones before it still complete. After the release, ``tile_ready``
+and ``reg_ack`` can rise from the fourth edge. ``rst_n`` also clears the BIST results.
+
+``trst_n`` resets only the TAP, asynchronously and at once. It is released with ``tms`` high, as
+IEEE 1149.1 expects, so the controller stays in Test-Logic-Reset whichever ``tck`` edge the release
+meets.
+
+In functional operation ``scan_en`` must be 0. ``rst_n`` reaches only its synchronizer in every
+mode, so in scan capture too the core reset follows it three ``clk`` edges late, and the tester can
+also load the reset register through the chains. ``scan_out`` is undefined in functional operation
+and must not be used there.
 
 Port timing
 -----------
 
-The budgets below count from the mean clock arrival at the block's port registers, so the chip's
-clock tree must deliver ``clk`` to the block and to the neighbour with the skew that the
-neighbour's budget assumes. Every minimum delay is 0.
+The budgets below are the outside's share of the period at each port. Every minimum delay is 0.
 
 ==============  =========================  ==========================
 Ports           Input delay (max)          Output delay (max)
 ==============  =========================  ==========================
 tile_*, vec_*   425 ps                     425 ps
 reg_*           470 ps                     470 ps
-scan_*          40% of the shift period    40% of the shift period
+scan_*          40% of the ``clk`` period  40% of the ``clk`` period
 tdi, tms, tdo   40% of the tck period      40% of the tck period
 ==============  =========================  ==========================
 
-Test
+The stream and register budgets stay the same in scan shift, where the scan pins get 40% of the
+10 ns period. ``tdo`` changes on the falling edge of ``tck`` and is taken on the next rising one.
+
+The budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
+For example, with a mean insertion delay of L, a tile input must be stable at its pin L + 425 ps
+after the clock edge at ``clk``, and the block keeps 941 - 425 - 28 = 488 ps for its own path to the
+first register. The chip must therefore balance its tree so that the neighbour's registers see the
+edge at the block's mean arrival, within the skew that the neighbour's budget assumes.
+
+In the block's own constraints (``constraints/ports.tcl``) the sign-off's ``at_mean_arrival``
+finds the register nearest that mean each time the SDC is read after the clock tree is built. The
+standalone SDC of each mode in the hand-off sources nothing. Instead, every budget carries a
+``-reference_pin`` on the clock pin of the register nearest the mean arrival at both corners, found
+once on the final layout by ``flow/handoff_sdc.tcl``. That pin exists only in the hand-off netlist,
+so the standalone SDC is read with that netlist and the hand-off SPEF, as
+``flow/handoff_corners.tcl`` does. Beside the budgets it holds the clocks,
+uncertainty, derates, case analysis and the bounds on the resets and on the crossings between the
+clocks.
+
+Timing the block
+----------------
+
+The chip times the block with its Liberty models. Each is made from the routed design with its
+extracted wires, one mode at one corner, as a late model for setup and an early model for hold:
+
+.. code-block:: tcl
+
+   read_liberty -max mikkeli_me_func_ss.lib
+   read_liberty -min mikkeli_me_func_ss_early.lib
+
+The arcs start at the ``clk`` and ``tck`` pins, so the insertion delay inside is part of every arc,
+and the chip sets no latency for the block. The models carry no derates, and the chip applies its
+own. The block's sign-off used 5% on cells and nets and 10% on the SRAMs (the timing constraints
+notes, Clocks and derates), and each model's check report lists how much better the model reads
+than flat timing under those derates.
+
+Models exist for the func and shift modes at SS and FF. The case analysis of the mode is built into
+the arcs, so ``scan_en`` is 0 in the func model and 1 in the shift model. The func and mbist
+constraints are the same, so the func model serves both. Capture and tap have no model and can be
+timed only flat, from the hand-off netlist, SPEF and standalone SDC. In the models ``rst_n`` and
+``trst_n`` have recovery and removal checks in place of setup and hold.
+
+The SS and FF SPEF carry the same wires. The platform's extraction rules hold a single corner, so
+the two corners differ in their cell libraries only.
+
+Scan
 ----
 
-The TAP is chained by the chip, with a 4-bit instruction register. Scan uses sixteen chains,
-``scan_in[i]`` to ``scan_out[i]``, shifted at up to 100 MHz with ``scan_en`` at 1 and
-``test_mode`` set through SCAN_CONFIG. The flow writes the chain order as a hand-off file
-(``scan_chains.rpt``). ``scan_out`` is the last cell of each chain and is undefined in functional
-operation, so the chip must not use it there.
+Scan uses sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, all in the ``clk`` domain, shifted at
+up to 100 MHz (10 ns). The tester sets ``test_mode`` (SCAN_CONFIG, instruction 0x2, bit 0) through
+the TAP, then holds ``scan_en`` at 1 to shift and at 0 to capture at 941 ps. The TAP stays out of
+the chains.
 
-Memory BIST runs from the TAP. Starting it takes one instruction scan and a 1-bit data scan (16
-``tck`` cycles), and reading the result one instruction scan and a 16-bit data scan (31 ``tck``
-cycles), against 10,246 ``clk`` cycles for the run itself. With one status read after the run,
-the whole test takes about 12,300 ``clk`` cycles at 941 ps and 25 MHz.
+In the final layout each chain holds 1,062 or 1,063 scan cells. A lockup latch (DLLx1, named
+``scan_lockup_*``) sits wherever consecutive cells hang on different clock roots. It is transparent
+while its clock is low and adds no shift cycle. Every scan cell is an SDFH, which has only a QN
+output, so each cell inverts, and repair may have added inverters on the shift path too. The
+definition gives each chain's count of inversions, and a chain with an odd count delivers at
+``scan_out`` the complement of what entered at ``scan_in``.
+
+The scan chain definition is written by ``write_scan_chains`` in ``flow/scan_trace.tcl``, and its
+reader is ``tests/scan/chains.py``. Each chain has a header line followed by its stages in shift
+order, the stage next to ``scan_in`` first. A stage is a scan cell with the clock root it hangs on,
+or a lockup latch with the root it launches on and the root of the cell after it. A root is the
+``clk`` port or the clock gate cell that drives the cell's clock net through the tree. Text after
+``#`` is a comment.
+
+.. code-block:: text
+
+   chain 1 scan_in[1] scan_out[1] length 812 lockups 1 inversions 812
+   cell u_loader.beat_reg_0_ SDFHx1_ASAP7_75t_R root clk
+   lockup scan_lockup_4 DLLx1_ASAP7_75t_R from clk to u_xform.u_lane0_gate.u_icg
+   cell u_vector.slot_reg_0_ SDFHx1_ASAP7_75t_R root u_xform.u_lane0_gate.u_icg
+
+``length`` counts the scan cells, ``lockups`` the latches and ``inversions`` the inverting stages
+between the two pins. The example shows the form only, and its counts are not those of this block.
+
+Memory BIST
+-----------
+
+BIST runs from the TAP with both clocks running and both resets released. The instruction register
+is 4 bits wide, and instructions and data shift least significant bit first.
+
+1. Load MBIST_CONTROL (0x3) and shift a 1 into its 1-bit register. The run begins at the third
+   ``clk`` edge after Update-DR. It starts on a rising level only, so if the register already holds
+   1 from an earlier run, shift a 0 first.
+2. Wait. A run ends 10,246 ``clk`` cycles after it starts.
+3. Load MBIST_STATUS (0x4) and shift out its 16 bits, the first Capture-DR at least three ``tck``
+   cycles after the Update-DR that started the run. Until then the flags of the previous run can
+   still show. Repeat until done reads 1.
+4. Read the result before ``rst_n`` is asserted, since the core reset clears it.
+
+The status word is {running, fail[13:0], done}. Done and running reach the TAP two ``tck`` cycles
+late, and the fail flags read 0 until done is 1. A clean run reads 0x0001. A fail flag at 1 means
+that some read of its macro returned a wrong word.
+
+=====  ==============  =====  ==============  =====  ==============
+Bit    Wrapper         Bit    Wrapper         Bit    Wrapper
+=====  ==============  =====  ==============  =====  ==============
+1      ``u_tile0a``    6      ``u_tr1``       11     ``u_sp2``
+2      ``u_tile0b``    7      ``u_tr2``       12     ``u_sp3``
+3      ``u_tile1a``    8      ``u_tr3``       13     ``u_besterr``
+4      ``u_tile1b``    9      ``u_sp0``       14     ``u_cand``
+5      ``u_tr0``       10     ``u_sp1``
+=====  ==============  =====  ==============  =====  ==============
+
+Starting a run takes one instruction scan and a 1-bit data scan (16 ``tck`` cycles), and a status
+read one instruction scan and a 16-bit data scan (31 ``tck`` cycles). With one read after the run,
+the whole test takes about 12,300 ``clk`` cycles at 941 ps and 25 MHz. The count that our BIST
+simulation measures while it polls the final netlist is in the project README, Targets and results.
+
+The TAP instruction map of the hand-off has one row for each of the 16 opcodes, with these columns.
+
+=================  =====================================================================
+Column             Contents
+=================  =====================================================================
+opcode             The instruction code as a sized hex number, such as ``4'h3``
+instruction        IDCODE, SCAN_CONFIG, MBIST_CONTROL, MBIST_STATUS or BYPASS
+data_register      The register that the instruction selects
+length             Its length in bits
+reset_value        Its value after Test-Logic-Reset, or after the core reset for the status
+capture_value      What Capture-DR loads, as a constant, the register itself, or for the
+                   status its fields and the value after a clean run
+description        A short description, with the block signals that a register drives
+=================  =====================================================================
+
+Estimates
+---------
+
+The SRAM Liberty views are typical only, and every corner reads the same file. Three results rest on
+them and are estimates. First, paths into and out of the macros, which the sign-off timed with 10%
+derates on the macros and the timing models take at both corners from the same typical view. No
+port arc passes through a macro, because each wrapper registers the macro's inputs and its read
+data (the specification, Memories). Second, SRAM power, for which the sign-off adds the
+specification's estimates of 3.0 mW for each 256x128 macro, 2.5 mW for the 64x256 and 1.5 mW for
+the 256x64. Third, the macros' share of the static drop, which follows from that power.
+
+Hand-off views
+--------------
+
+Every file is in ``build/handoff/``. A mode is func, mbist, capture, shift or tap, and a corner ss
+or ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 25 25
+
+   * - File
+     - Contents
+     - Made by
+     - Checked by
+   * - ``mikkeli_me.gds``
+     - Merged layout of the final run, SRAMs as empty cells
+     - ``handoff-gds``, a copy of the final GDS
+     - The sign-off's DRC, on a sample of windows that its report names, and its LVS, which traces
+       the metal to the cells' pins and extracts no devices. Both take the SRAMs as black boxes
+   * - ``README``
+     - SRAM placements, and notes on the parasitics and constraints
+     - ``handoff-gds``, ``flow/handoff_readme.tcl``
+     - States whether the last sign-off run checked this GDS, by its SHA-256
+   * - ``mikkeli_me.v``
+     - Final netlist without tap, fill and decap cells
+     - ``handoff-netlist``, ``flow/handoff_views.tcl``
+     - ``check-handoff-netlist``, the same ports and the same instances, masters and connections as
+       the final netlist that the gate-level simulation and equivalence check read
+   * - ``mikkeli_me_pins.csv``
+     - Port, direction, use, edge, layer, offset and centre of every pin
+     - ``handoff-pins``, ``flow/handoff_views.tcl``
+     - ``check-pin-order``, every signal port once, each edge in the order of
+       ``flow/pin_order.tcl`` on its layer, no two pins at one offset
+   * - ``mikkeli_me.lef``
+     - Abstract with the outline, the pins, the M8 and M9 supply straps and obstructions on M1 to M9
+     - ``handoff-abstract``, ``flow/abstract.tcl``
+     - No check of its own. The script stops unless the abstract has as many pins as the block
+   * - ``mikkeli_me_ss.spef``, ``mikkeli_me_ff.spef``
+     - Parasitics of the final layout
+     - ``handoff-spef``, ``flow/handoff_spef.tcl``
+     - Through ``check-handoff-sdc``, which times with them
+   * - ``mikkeli_me_<mode>.sdc``
+     - Standalone constraints of each mode
+     - ``handoff-sdc``, ``flow/handoff_sdc.tcl``
+     - ``check-handoff-sdc``, on the hand-off netlist and SPEF. The SDC sources nothing, its worst
+       slacks and each port's slack lie within 0.5 ps of the original SDC, and its worst slacks
+       within 5 ps of the sign-off's
+   * - ``mikkeli_me_<mode>_<corner>.lib``, ``mikkeli_me_<mode>_<corner>_early.lib``
+     - Late and early timing models, func and shift
+     - ``handoff-timing-models``, ``flow/timing_model.tcl`` and ``flow/calibrate_timing_model.py``
+     - ``check-timing-model``, every port arc within 2 ps of flat timing at the 4 fF port load, and
+       every output within 2 ps at 12 fF
+   * - ``mikkeli_me_scan_chains.txt``
+     - Scan chain definition
+     - ``handoff-scan-chains``, a copy of the definition that ``scan-sim`` passed on
+     - ``scan-sim`` on the final netlist, with zero-delay cells. The definition matches the
+       netlist stage by stage, and every chain shifts a flush, a pattern and a walking one at
+       100 MHz with its length and inversions
+   * - ``mikkeli_me_tap.csv``
+     - TAP instruction map
+     - ``handoff-tap-map``, ``scripts/tap_map.py`` from the TAP's RTL
+     - ``tap-map-sim`` on the RTL and on the final netlist. For each row the bench measures the
+       length, checks the reset and capture values, reads back a written register and reads the
+       status after a clean run
+
+The GDS holds each SRAM as an empty cell named after its master, fakeram_256x128 (12 instances),
+fakeram7_64x256 (one) and fakeram_256x64 (one). The chip merges the macro layouts into these cells.
+The hand-off README lists every instance with the lower-left corner of its placed outline and its
+orientation, as in DEF.

@@ -286,8 +286,8 @@ synchronous reset, since no ASAP7 scan flop has an asynchronous one. The core re
 ``tile_ready``, ``reg_ack`` and ``vec_valid`` at 0, through one gate after their registers, and it
 is ORed into every clock-gate enable so that gated flops see it. Because both edges are
 synchronized, the handshake outputs change only at ``clk`` edges and the core logic enters reset at
-the same edge as the outputs, so no port takes a transfer while its logic is in reset. In test mode
-the core reset comes from ``rst_n`` directly, so that scan capture controls it.
+the same edge as the outputs, so no port takes a transfer while its logic is in reset. The core
+reset comes from the synchronizer in every mode, test mode included.
 
 ``trst_n`` resets the TAP alone. The BIST start request is a level in the TAP, which ``trst_n`` and
 Test-Logic-Reset clear. It crosses into ``clk`` on a two-flop synchronizer, and a run starts on its
@@ -330,8 +330,9 @@ transpose, spectrum, then best errors with candidates), the macros of a group in
 group sweeps 256 addresses, and the 64-word macro is enabled only below address 64, so it is tested
 over its own depth and never aliases (design review DR-13). A run takes 4 x 256 x 10 = 10,240
 cycles of operations and 6 cycles for the last reads to reach the fail flags, 10,246 cycles in all.
-The infrastructure unit bench measures 10,246 cycles for every run, clean and with a fault in each
-macro. The fourteen fail flags name the failing macro.
+The top-level bench run ``reset_tap`` requires the streams held for exactly these 10,246 cycles and
+one more for the loader's ready register, and the infrastructure unit bench checks that every run,
+clean and with a fault in each macro, ends within its limit. The fourteen fail flags name the failing macro.
 
 Floorplan and power
 -------------------
