@@ -193,6 +193,11 @@ include tests/sims.mk
 # Whole sign-off with the own checks
 include tests/signoff.mk
 
+# Hand-off views for chip integration and their checks
+include flow/handoff.mk
+include flow/handoff_timing.mk
+include flow/handoff_test.mk
+
 # Function: sign-off's lock, design, bench, mutants and coverage checks on the RTL
 ci-function:
 	@mkdir -p $(BUILD)

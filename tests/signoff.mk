@@ -130,6 +130,7 @@ signoff: final
 	$(call signoff_step,mbist-sim,-j$(SIM_JOBS) SIM_DESIGN=final mbist-sim,runs passed)
 	$(call signoff_step,reset-sim,SIM_DESIGN=final reset-sim,^RESET RESULT)
 	$(call signoff_step,scan-sim,SIM_DESIGN=final scan-sim,^SCAN RESULT)
+	$(call signoff_step,handoff,-j$(HANDOFF_JOBS) handoff,^(FAIL |PASS handoff:))
 	@echo
 	@cat $(SIGNOFF_OWN)/table
 	@echo "logs in $(SIGNOFF_OWN)"
