@@ -206,7 +206,8 @@ ci-function:
 	@tail -3 $(BUILD)/signoff-function.log
 
 # The test command of the README
-ci: ci-function sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest ci-flow
+ci: ci-function sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest \
+  check-pin-order-selftest check-handoff-netlist-selftest tap-map-sim tap-map-sim-selftest ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \
