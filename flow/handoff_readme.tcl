@@ -42,5 +42,18 @@ Constraints
 
 Each mode has an SDC of its own that sources nothing. Its port budgets count from the clock pin of
 the register nearest the mean clock arrival at both corners (-reference_pin), a pin of the netlist in
-this folder."
+this folder.
+
+Timing models
+
+mikkeli_me_MODE_CORNER.lib (late) and mikkeli_me_MODE_CORNER_early.lib (early) model the func and
+shift modes at SS and FF. Read them as a pair, read_liberty -max for the late one and -min for the
+early one. They carry no derates, so the chip applies its own. The library headers say which arcs
+were calibrated against the flat design and at which load.
+
+Other views
+
+mikkeli_me.v (netlist without tap, fill and decap cells), mikkeli_me.lef (abstract),
+mikkeli_me_pins.csv (pin order), mikkeli_me_scan_chains.txt (scan chains, as simulated) and
+mikkeli_me_tap.csv (TAP instructions, as read back through the TAP)."
 close $out
