@@ -2,16 +2,16 @@ name,figure,value
 mikkeli_me,bench_block_cycles,24913
 mikkeli_me,bench_workload_steady_from_ns,98575
 mikkeli_me,bench_workload_steady_to_ns,168904
-mikkeli_me,cell_area_um2,12144.6
+mikkeli_me,cell_area_um2,11884.7
 mikkeli_me,core_area_um2,59282.6
 mikkeli_me,die_area_um2,60354.3
 mikkeli_me,excepted_endpoints,680
 mikkeli_me,exceptions,10
-mikkeli_me,hold_slack_ns,0.008663
+mikkeli_me,hold_slack_ns,0.00736
 mikkeli_me,max_delays_ns,31.5056
 mikkeli_me,period_ns,0.941
-mikkeli_me,power_mw,121.438
-mikkeli_me,setup_slack_ns,0.032123
+mikkeli_me,power_mw,120.976
+mikkeli_me,setup_slack_ns,0.027531
 mikkeli_me,synth_cells,66894
 mikkeli_me,timed_endpoints,179085
-mikkeli_me,wire_length_um,665359
+mikkeli_me,wire_length_um,665473

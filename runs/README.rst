@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too, with its record. Slack is the worst
+over all modes, setup at the slow corner and hold at the fast one: the flow's own estimate where the
+run stopped before sign-off, the sign-off's extracted figure where it says "sign-off". Overflow is
+global route's (edges over capacity with no free track). DRC counts the router's violations and the
+sign-off's judged markers. Area is standard cells without fill, decap and taps. A dash means the run
+did not reach that figure, "n/r" that it was not recorded.
+
+======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
+date    commit    run                   stage reached          setup WNS   TNS      hold      overflow   DRC     area um2   record
+======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
+12-20   7829b45   placement A           placement              -343 ps     -9,692   \-        \-         \-      n/r        first placement
+12-20   7829b45   placement B           placement              -191 ps     -9,788   \-        \-         \-      n/r        first placement
+12-20   7829b45   placement C           placement              -190 ps     -424     \-        \-         \-      n/r        first placement
+12-20   ba30d33   placement D           placement              +22.5 ps    0        \-        \-         \-      12,146     first placement
+12-20   ba30d33   tree trial, 8 lanes   clock tree             -13.4 ps    -26.3    +2.5 ps   \-         \-      n/r        flow clock tree trial
+12-20   ba30d33   SRAM clocks A         clock tree             -175.6 ps   n/r      +2.3 ps   \-         \-      n/r        SRAM clocks and hold
+12-20   ba30d33   SRAM clocks B         clock tree             -49.2 ps    n/r      +6.2 ps   \-         \-      n/r        SRAM clocks and hold
+12-20   ba30d33   SRAM clocks C         clock tree             +3.2 ps     0        +5.7 ps   \-         \-      n/r        SRAM clocks and hold
+12-20   bbd7b47   sign-off run 1        sign-off, FAIL         -229.9 ps   n/r      +8.0 ps   0          0, 0    11,976     routing and sign-off
+12-20   bbd7b47   sign-off run 2        sign-off, FAIL         +18.2 ps    0        +8.9 ps   0          0, 0    n/r        routing and sign-off
+12-20   bbd7b47   sign-off run 3        sign-off, OPEN         +32.1 ps    0        +8.7 ps   0          0, 0    12,144.6   routing and sign-off
+12-20   bbd7b47   sign-off run 4        sign-off, PASS         +32.1 ps    0        +8.7 ps   0          0, 0    12,144.6   routing and sign-off
+12-21   bbd7b47   e0 replay             global route           +21.7 ps    0        +9.1 ps   0          \-      n/r        hold repair, clock latency
+12-21   bbd7b47   e1 repair stops       global route           +21.7 ps    0        +5.4 ps   0          \-      n/r        hold repair, clock latency
+12-21   bbd7b47   e2 both stop          global route           +11.6 ps    0        +5.2 ps   0          \-      n/r        hold repair, clock latency
+12-21   bbd7b47   c1 LVT tree           sign-off slack, FAIL   +28.2 ps    0        -1.3 ps   0          0, \-   11,866.3   hold repair, clock latency
+12-21   bbd7b47   c2a BUFx24 root       clock tree             n/r         n/r      n/r       \-         \-      n/r        hold repair, clock latency
+12-21   bbd7b47   c2b leaf slew 50      clock tree             n/r         n/r      n/r       \-         \-      n/r        hold repair, clock latency
+12-21   bbd7b47   c3 hold margin 10     sign-off slack, PASS   +27.5 ps    0        +7.4 ps   0          0, \-   11,884.7   hold repair, clock latency
+12-21   bbd7b47   c4a gates LVT x4      sign-off slack, FAIL   +23.2 ps    0        -0.8 ps   0          0, \-   11,952.0   hold repair, clock latency
+12-21   4b16081   sign-off run 5        sign-off, PASS         +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   sign-off run 5 (simulations not run)
+======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
+
+The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
+those commits leave as it is. Sign-off run 5 is the first whole ``make signoff`` from a clean checkout.
