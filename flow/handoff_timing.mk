@@ -27,7 +27,9 @@ MODEL_CHECK_DIR = $(HANDOFF_DIR)/checks/timing_model
 MODEL_CONSTRAINTS = flow/model_constraints.tcl constraints/clocks.tcl constraints/cases.tcl constraints/derates.tcl \
   constraints/ports.tcl
 
-# Second output load of the check, in fF, where the slope of each clock-to-output table is compared
+# Port load of the constraints, where the models are calibrated, and a second output load, where the
+# slope of each clock-to-output table is checked, in fF
+MODEL_REFERENCE_LOAD := $(shell sed -n 's/^set port_load \([0-9.]*\)$$/\1/p' constraints/ports.tcl)
 MODEL_CHECK_LOAD = 12
 
 .PHONY: handoff-abstract handoff-timing-models check-timing-model check-timing-model-selftest
@@ -40,32 +42,65 @@ $(HANDOFF_ABSTRACT): $(HANDOFF_LAYOUT_DEF) flow/abstract.tcl
 
 handoff-abstract: $(HANDOFF_ABSTRACT)
 
-# Timing models and the flat arcs they are checked against, one session for each mode and corner.
-# Each mode and corner has a late model for setup and an early one for hold, which the chip reads as
-# read_liberty -max LATE -min EARLY.
+# Parasitics of each corner with an output load on every output port, for the flat timing. Once a SPEF
+# was read, the timer kept the first set_load on a port and ignored later ones, so the load goes into
+# the SPEF.
+# $(call loaded_spef,CORNER_NAME,LOAD)
+loaded_spef = $(MODEL_WORK_DIR)/parasitics_$(1)_$(2)fF.spef
+
+# $(call spef_rules,CORNER_NAME,LOAD)
+define spef_rules
+$(call loaded_spef,$(1),$(2)): $(HANDOFF_SPEF_$(1)) scripts/spef_port_load.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/spef_port_load.py $$< $$@ --load $(2)
+endef
+$(foreach corner,SS FF,$(foreach load,$(MODEL_REFERENCE_LOAD) $(MODEL_CHECK_LOAD), \
+  $(eval $(call spef_rules,$(corner),$(load)))))
+
+# Timing models and the flat arcs they are checked against, for each mode and corner. Each mode and
+# corner has a late model for setup and an early one for hold, which the chip reads as
+# read_liberty -max LATE -min EARLY. The flat arrivals of the calibration, the model of
+# write_timing_model and each load of the flat arcs have sessions of their own.
 # $(call model_rules,MODE,CORNER,CORNER_NAME)
 define model_rules
-$(HANDOFF_DIR)/mikkeli_me_$(1)_$(2).lib $(HANDOFF_DIR)/mikkeli_me_$(1)_$(2)_early.lib &: $(HANDOFF_LAYOUT_DEF) \
-    $(HANDOFF_SPEF_$(3)) constraints/mikkeli_me_$(1).sdc $(MODEL_CONSTRAINTS) flow/timing_model.tcl \
-    flow/calibrate_timing_model.py
-	@mkdir -p $$(@D) $(HANDOFF_LOGS) $(MODEL_WORK_DIR)
+$(MODEL_WORK_DIR)/arrivals_$(1)_$(2).txt: $(HANDOFF_LAYOUT_DEF) $(call loaded_spef,$(3),$(MODEL_REFERENCE_LOAD)) \
+    constraints/mikkeli_me_$(1).sdc $(MODEL_CONSTRAINTS) flow/timing_model.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	$$(call run_openroad,flow/timing_model.tcl,$(HANDOFF_LOGS)/arrivals_$(1)_$(2).log,$$(VIEWS) \
+	  LIB_FILES="$$(MODEL_LIBS_$(3))" DEF_FILE=$(HANDOFF_LAYOUT_DEF) \
+	  SPEF_FILE=$(call loaded_spef,$(3),$(MODEL_REFERENCE_LOAD)) SPEF_PORT_LOAD=$(MODEL_REFERENCE_LOAD) \
+	  MODE_SDC=constraints/mikkeli_me_$(1).sdc CORNER=$(3) ARRIVALS=$$@)
+
+$(MODEL_WORK_DIR)/mikkeli_me_$(1)_$(2).lib: $(HANDOFF_LAYOUT_DEF) $(HANDOFF_SPEF_$(3)) constraints/mikkeli_me_$(1).sdc \
+    $(MODEL_CONSTRAINTS) flow/timing_model.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	$$(call run_openroad,flow/timing_model.tcl,$(HANDOFF_LOGS)/timing_model_$(1)_$(2).log,$$(VIEWS) \
 	  LIB_FILES="$$(MODEL_LIBS_$(3))" DEF_FILE=$(HANDOFF_LAYOUT_DEF) SPEF_FILE=$(HANDOFF_SPEF_$(3)) \
-	  MODE_SDC=constraints/mikkeli_me_$(1).sdc CORNER=$(3) OUTPUT=$(MODEL_WORK_DIR)/mikkeli_me_$(1)_$(2).lib \
-	  ARRIVALS=$(MODEL_WORK_DIR)/arrivals_$(1)_$(2).txt)
+	  MODE_SDC=constraints/mikkeli_me_$(1).sdc CORNER=$(3) OUTPUT=$$@)
+
+$(HANDOFF_DIR)/mikkeli_me_$(1)_$(2).lib $(HANDOFF_DIR)/mikkeli_me_$(1)_$(2)_early.lib &: \
+    $(MODEL_WORK_DIR)/mikkeli_me_$(1)_$(2).lib $(MODEL_WORK_DIR)/arrivals_$(1)_$(2).txt flow/calibrate_timing_model.py
 	$(PYTHON) flow/calibrate_timing_model.py $(MODEL_WORK_DIR)/mikkeli_me_$(1)_$(2).lib \
 	  $(MODEL_WORK_DIR)/arrivals_$(1)_$(2).txt $(HANDOFF_DIR)/mikkeli_me_$(1)_$(2).lib \
 	  $(HANDOFF_DIR)/mikkeli_me_$(1)_$(2)_early.lib --description "mikkeli_me_$(1) at $(3) from the routed design"
 
-$(MODEL_CHECK_DIR)/flat_$(1)_$(2).arcs $(MODEL_CHECK_DIR)/flat_$(1)_$(2)_loaded.arcs \
-    $(MODEL_CHECK_DIR)/flat_$(1)_$(2)_derated.arcs &: $(HANDOFF_LAYOUT_DEF) $(HANDOFF_SPEF_$(3)) \
-    constraints/mikkeli_me_$(1).sdc $(MODEL_CONSTRAINTS) scripts/check_timing_model.tcl
+$(MODEL_CHECK_DIR)/flat_$(1)_$(2).arcs $(MODEL_CHECK_DIR)/flat_$(1)_$(2)_derated.arcs &: $(HANDOFF_LAYOUT_DEF) \
+    $(call loaded_spef,$(3),$(MODEL_REFERENCE_LOAD)) constraints/mikkeli_me_$(1).sdc $(MODEL_CONSTRAINTS) \
+    scripts/check_timing_model.tcl
 	@mkdir -p $$(@D)
 	$$(call run_openroad,scripts/check_timing_model.tcl,$(MODEL_CHECK_DIR)/flat_$(1)_$(2).log,$$(VIEWS) \
-	  LIB_FILES="$$(MODEL_LIBS_$(3))" DEF_FILE=$(HANDOFF_LAYOUT_DEF) SPEF_FILE=$(HANDOFF_SPEF_$(3)) \
+	  LIB_FILES="$$(MODEL_LIBS_$(3))" DEF_FILE=$(HANDOFF_LAYOUT_DEF) \
+	  SPEF_FILE=$(call loaded_spef,$(3),$(MODEL_REFERENCE_LOAD)) SPEF_PORT_LOAD=$(MODEL_REFERENCE_LOAD) \
 	  MODE_SDC=constraints/mikkeli_me_$(1).sdc DESIGN=flat ARCS=$(MODEL_CHECK_DIR)/flat_$(1)_$(2).arcs \
-	  SECOND_LOAD=$(MODEL_CHECK_LOAD) LOADED_ARCS=$(MODEL_CHECK_DIR)/flat_$(1)_$(2)_loaded.arcs \
 	  DERATED_ARCS=$(MODEL_CHECK_DIR)/flat_$(1)_$(2)_derated.arcs)
+
+$(MODEL_CHECK_DIR)/flat_$(1)_$(2)_loaded.arcs: $(HANDOFF_LAYOUT_DEF) $(call loaded_spef,$(3),$(MODEL_CHECK_LOAD)) \
+    constraints/mikkeli_me_$(1).sdc $(MODEL_CONSTRAINTS) scripts/check_timing_model.tcl
+	@mkdir -p $$(@D)
+	$$(call run_openroad,scripts/check_timing_model.tcl,$(MODEL_CHECK_DIR)/flat_$(1)_$(2)_loaded.log,$$(VIEWS) \
+	  LIB_FILES="$$(MODEL_LIBS_$(3))" DEF_FILE=$(HANDOFF_LAYOUT_DEF) \
+	  SPEF_FILE=$(call loaded_spef,$(3),$(MODEL_CHECK_LOAD)) SPEF_PORT_LOAD=$(MODEL_CHECK_LOAD) \
+	  MODE_SDC=constraints/mikkeli_me_$(1).sdc DESIGN=flat LOADED_ARCS=$$@)
 
 $(MODEL_CHECK_DIR)/model_$(1)_$(2).arcs $(MODEL_CHECK_DIR)/model_$(1)_$(2)_loaded.arcs &: \
     $(HANDOFF_DIR)/mikkeli_me_$(1)_$(2).lib $(HANDOFF_DIR)/mikkeli_me_$(1)_$(2)_early.lib \

@@ -106,6 +106,21 @@ def compare(args):
         if inputs:
             problems.append(f"input arcs in {path}, which should hold outputs only: {' '.join(inputs[0])}")
 
+    # Both sides must name the same second load in their heads
+    loads = []
+    for path in (args.flat_loaded, args.model_loaded):
+        try:
+            head = open(path).readline()
+        except OSError:
+            head = ""
+        match = re.search(r" at ([-\d.]+) fF,", head)
+        if match:
+            loads.append(float(match.group(1)))
+        else:
+            problems.append(f"no load in the head of {path}")
+    if len(loads) == 2 and loads[0] != loads[1]:
+        problems.append(f"second load {loads[0]:g} fF on the flat side, {loads[1]:g} fF on the model side")
+
     rows, worst, counts = compare_arcs(flat, model, args.tolerance, "the port load", problems)
     loaded_rows, loaded_worst, loaded_counts = compare_arcs(flat_loaded, model_loaded, args.loaded_tolerance,
                                                             "the second load", problems)

@@ -15,7 +15,6 @@ switch -- $design {
       read_lef $lef
     }
     read_def $::env(DEF_FILE)
-    read_spef $::env(SPEF_FILE)
   }
   model {
     read_liberty -max $::env(LATE_LIB)
@@ -30,6 +29,19 @@ switch -- $design {
 
 set block_view $design
 source [file join [file dirname [file normalize [info script]]] .. flow model_constraints.tcl]
+
+# Output load
+# With a SPEF read, the timer kept the first set_load on a port and ignored later ones. The flat side
+# therefore reads a SPEF that carries the load on every output port, one session for each load, and
+# sets the outputs' own load to zero before reading it. The model side has no parasitics and takes
+# set_load.
+if {$design eq "flat"} {
+  set output_load $::env(SPEF_PORT_LOAD)
+  set_load 0 [all_outputs]
+  read_spef $::env(SPEF_FILE)
+} else {
+  set output_load $port_load
+}
 
 # Each clock launches and captures at every port in turn, first on its rising and then on its falling
 # edge. Both sides run under the same clocks, uncertainty and load, so a difference of slack at a port
@@ -89,18 +101,27 @@ proc write_arcs {path title {ports {}}} {
   close $arcs
 }
 
+# Arcs at the port load
 set mode [file rootname [file tail $mode_sdc]]
-write_arcs $::env(ARCS) "port arcs of the $design design, $mode"
+if {[info exists ::env(ARCS)]} {
+  if {$output_load != $port_load} {
+    error "the outputs carry $output_load fF, the port load is $port_load fF"
+  }
+  write_arcs $::env(ARCS) "port arcs of the $design design, $mode"
+}
 
 # Clock-to-output again at a second load on every output, for the slope of the model's tables
-set second_load $::env(SECOND_LOAD)
-set_load $second_load $outputs
-write_arcs $::env(LOADED_ARCS) "output arcs of the $design design at $second_load fF, $mode" $outputs
-set_load $port_load $outputs
+if {[info exists ::env(LOADED_ARCS)]} {
+  if {$design eq "model"} {
+    set output_load $::env(SECOND_LOAD)
+    set_load $output_load $outputs
+  }
+  write_arcs $::env(LOADED_ARCS) "output arcs of the $design design at $output_load fF, $mode" $outputs
+}
 
 # The model leaves out the on-chip variation, so the flat side also gives the arcs under the block's
 # derates. These show the margin that a chip timing with the model must hold, and are not compared.
-if {$design eq "flat"} {
+if {$design eq "flat" && [info exists ::env(DERATED_ARCS)]} {
   source [file join $constraints_dir derates.tcl]
   write_arcs $::env(DERATED_ARCS) "port arcs of the flat design under its derates, $mode"
 }

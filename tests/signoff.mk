@@ -7,6 +7,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff-full
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_OWN = $(BUILD)/signoff-own
 SIM_JOBS ?= 4
+# The hand-off runs once the sign-off command is done, so it may take more of the machine. With -k a
+# failed check leaves the other views and checks to finish.
+SIGNOFF_HANDOFF_JOBS ?= 8
 
 # Inputs of the own checks. They are read as they are, so these targets never start the layout.
 OWN_CHECK_DIR = $(BUILD)/own-checks
@@ -130,7 +133,7 @@ signoff: final
 	$(call signoff_step,mbist-sim,-j$(SIM_JOBS) SIM_DESIGN=final mbist-sim,runs passed)
 	$(call signoff_step,reset-sim,SIM_DESIGN=final reset-sim,^RESET RESULT)
 	$(call signoff_step,scan-sim,SIM_DESIGN=final scan-sim,^SCAN RESULT)
-	$(call signoff_step,handoff,-j$(HANDOFF_JOBS) handoff,^(FAIL |PASS handoff:))
+	$(call signoff_step,handoff,-k -j$(SIGNOFF_HANDOFF_JOBS) handoff,^(FAIL |PASS handoff:))
 	@echo
 	@cat $(SIGNOFF_OWN)/table
 	@echo "logs in $(SIGNOFF_OWN)"
