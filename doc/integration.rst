@@ -198,6 +198,12 @@ constraints are the same, so the func model serves both. Capture and tap have no
 timed only flat, from the hand-off netlist, SPEF and standalone SDC. In the models ``rst_n`` and
 ``trst_n`` have recovery and removal checks in place of setup and hold.
 
+The clock-to-output tables of the models are set to flat timing at the 4 fF load of the port
+budgets, where every arc agrees within 0.01 ps, but they rise too little with load. At 12 fF the
+models read up to 14 ps (SS) and 17 ps (FF) early, which is optimistic for setup at the late corner
+and pessimistic for hold. Until this is mended, the chip should keep the block's output loads near
+4 fF when it times with the models, or time the outputs flat from the netlist and SPEF.
+
 The SS and FF SPEF carry the same wires. The platform's extraction rules hold a single corner, so
 the two corners differ in their cell libraries only.
 
@@ -344,7 +350,7 @@ or ff.
      - Late and early timing models, func and shift
      - ``handoff-timing-models``, ``flow/timing_model.tcl`` and ``flow/calibrate_timing_model.py``
      - ``check-timing-model``, every port arc within 2 ps of flat timing at the 4 fF port load, and
-       every output within 2 ps at 12 fF
+       every output within 2 ps at 12 fF. It passes at 4 fF and fails at 12 fF (listed miss)
    * - ``mikkeli_me_scan_chains.txt``
      - Scan chain definition
      - ``handoff-scan-chains``, a copy of the definition that ``scan-sim`` passed on

@@ -32,7 +32,10 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-21   bbd7b47   c3 hold margin 10     sign-off slack, PASS   +27.5 ps    0        +7.4 ps   0          0, \-   11,884.7   hold repair, clock latency
 12-21   bbd7b47   c4a gates LVT x4      sign-off slack, FAIL   +23.2 ps    0        -0.8 ps   0          0, \-   11,952.0   hold repair, clock latency
 12-21   4b16081   sign-off run 5        sign-off, PASS         +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   sign-off run 5 (simulations not run)
+12-21   bf2c15d   sign-off run 6        sign-off, PASS         +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0 (hand-off models miss at 12 fF)
+12-21   bf2c15d   release bars          --release, PASS        +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0, --release
+12-21   4b16081   DRC seeds 1-3         drc only, PASS         \-          \-       \-        \-         \-, 0   11,884.7   DRC over further windows
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
-those commits leave as it is. Sign-off run 5 is the first whole ``make signoff`` from a clean checkout.
+those commits leave as it is. Sign-off run 5 is the first whole ``make signoff`` from a clean checkout, and run 6 the release run.
