@@ -196,6 +196,7 @@ include tests/signoff.mk
 # Hand-off views for chip integration and their checks
 include flow/handoff.mk
 include flow/handoff_timing.mk
+include flow/handoff_abstract.mk
 include flow/handoff_test.mk
 
 # Function: sign-off's lock, design, bench, mutants and coverage checks on the RTL

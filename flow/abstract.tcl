@@ -102,7 +102,10 @@ proc free_rects {die cutouts} {
 }
 
 # Obstructions on M1 to M9. Each pin is cut out with the layer's spacing around it, which other
-# metal of the block keeps anyway, so that the chip's router can reach it.
+# metal of the block keeps anyway, so that the chip's router can reach it. A pin on the die edge keeps
+# the obstruction on its side facing the core, where its own wire and vias leave it and would otherwise
+# lie outside both the pin and the obstruction.
+lassign $die die_x0 die_y0 die_x1 die_y1
 set obstruction_lines {}
 lappend obstruction_lines "  OBS"
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -115,8 +118,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[info exists pin_shapes($name)]} {
     foreach shape $pin_shapes($name) {
       lassign $shape x0 y0 x1 y1
-      lappend cutouts [list [expr {max($x0 - $spacing, [lindex $die 0])}] [expr {max($y0 - $spacing, [lindex $die 1])}] \
-        [expr {min($x1 + $spacing, [lindex $die 2])}] [expr {min($y1 + $spacing, [lindex $die 3])}]]
+      lappend cutouts [list [expr {$x1 == $die_x1 ? $x0 : max($x0 - $spacing, $die_x0)}] \
+        [expr {$y1 == $die_y1 ? $y0 : max($y0 - $spacing, $die_y0)}] \
+        [expr {$x0 == $die_x0 ? $x1 : min($x1 + $spacing, $die_x1)}] \
+        [expr {$y0 == $die_y0 ? $y1 : min($y1 + $spacing, $die_y1)}]]
     }
   }
   lappend obstruction_lines "    LAYER $name ;"
