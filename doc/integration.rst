@@ -99,7 +99,8 @@ Over the block
 
 The block routes signals on M2 to M7 and puts its supply straps on M8 and M9 over the whole core.
 The abstract therefore obstructs every layer from M1 to M9 over the whole outline, with a cut-out of
-one spacing around each pin and strap so that the chip's router can reach them. The chip routes no
+one spacing around each pin and strap so that the chip's router can reach them. On the side of a
+pin that faces the core the obstruction reaches the pin, because the pin's own wire leaves it there. The chip routes no
 signal across the block. Only the layers above M9 (V9 and Pad) are free, and the bump connection
 comes down through them onto the M9 straps.
 
@@ -178,31 +179,55 @@ clocks.
 Timing the block
 ----------------
 
-The chip times the block with its Liberty models. Each is made from the routed design with its
-extracted wires, one mode at one corner, as a late model for setup and an early model for hold:
+The chip times the block with its Liberty models, a late model for setup and an early model for hold
+for each mode at each corner:
 
 .. code-block:: tcl
 
    read_liberty -max mikkeli_me_func_ss.lib
    read_liberty -min mikkeli_me_func_ss_early.lib
 
-The arcs start at the ``clk`` and ``tck`` pins, so the insertion delay inside is part of every arc,
-and the chip sets no latency for the block. The models carry no derates, and the chip applies its
-own. The block's sign-off used 5% on cells and nets and 10% on the SRAMs (the timing constraints
-notes, Clocks and derates), and each model's check report lists how much better the model reads
-than flat timing under those derates.
+The two files of a pair hold the same setup, hold, recovery and removal tables. Their clock-to-output
+tables differ, since the late model holds the latest arrival at each output and the early model the
+earliest. The arcs start at the ``clk`` and ``tck`` pins, so the insertion delay inside is part of
+every arc, and the chip sets no latency for the block. The models carry no derates and no clock
+uncertainty, and the chip applies its own. The block's sign-off used 5% on cells and nets and 10% on
+the SRAMs (the timing constraints notes, Clocks and derates), and each model's check report lists how
+much better the model reads than flat timing under those derates.
 
-Models exist for the func and shift modes at SS and FF. The case analysis of the mode is built into
-the arcs, so ``scan_en`` is 0 in the func model and 1 in the shift model. The func and mbist
-constraints are the same, so the func model serves both. Capture and tap have no model and can be
-timed only flat, from the hand-off netlist, SPEF and standalone SDC. In the models ``rst_n`` and
-``trst_n`` have recovery and removal checks in place of setup and hold.
+Every table entry is flat timing of the routed block with its extracted wires at that point, taken
+by ``flow/model_timing.tcl`` in one session for each mode, corner and output load, and written into
+Liberty by ``flow/model_liberty.py``.
 
-The clock-to-output tables of the models are set to flat timing at the 4 fF load of the port
-budgets, where every arc agrees within 0.01 ps, but they rise too little with load. At 12 fF the
-models read up to 14 ps (SS) and 17 ps (FF) early, which is optimistic for setup at the late corner
-and pessimistic for hold. Until this is mended, the chip should keep the block's output loads near
-4 fF when it times with the models, or time the outputs flat from the netlist and SPEF.
+===========================  ==================================  ==========================================
+Arcs                         First index                         Second index
+===========================  ==================================  ==========================================
+Clock-to-output and output   Transition at the clock pin: 5, 20,  Output load: 1, 3, 10, 25, 50 fF
+transition                   50, 100, 150 ps
+Setup, hold, recovery and    Transition at the clock pin: 5, 20,  Transition at the data pin: 5, 12, 20, 35,
+removal                      50, 100, 150 ps                      50, 80, 115, 150 ps
+===========================  ==================================  ==========================================
+
+The loads are measured with 20 ps at every input, and both transitions are swept at 3 fF, one at a
+time. An entry off those lines is the sum of the two changes. This works because the clock
+transition moves the insertion delay of the whole tree, while the load and the data transition act
+on the port's own stage. The views are written from constraints without a driving cell or input
+transition, so each pin takes the transition of the chip's own driver. An input pin's capacitance is
+that of its net inside the block, wire and pins. An output pin has none, because its net inside the
+block is part of the tables, so the table's load is the chip's load alone. Outputs carry a
+``max_capacitance`` of 50 fF and inputs a ``max_transition`` of 150 ps, the ends of the tables.
+
+Some outputs reach their pin over a long wire from a small buffer, so their transition grows quickly
+with load. ``scan_out[15]`` runs about 240 um from a BUFx3 to its pin on the west edge, and at SS it
+has a rising transition of 182 ps at 3 fF and 642 ps at 50 fF. The port budgets assume 4 fF, and a chip that loads an output much more should buffer it
+next to the pin.
+
+Each of the five modes has its models. The case analysis of the mode is built into the arcs, so
+``scan_en`` is 1 in the shift models and 0 in the others, and a port that the mode holds constant has
+no arcs. Only the shift models differ. The func, mbist, capture and tap models of release 1.0.1 came
+out with the same tables, because ``test_mode`` and the mode's other settings change no path to or
+from a port outside shift. In the models ``rst_n`` and ``trst_n`` have recovery and removal checks in place of
+setup and hold.
 
 The SS and FF SPEF carry the same wires. The platform's extraction rules hold a single corner, so
 the two corners differ in their cell libraries only.
@@ -335,7 +360,11 @@ or ff.
    * - ``mikkeli_me.lef``
      - Abstract with the outline, the pins, the M8 and M9 supply straps and obstructions on M1 to M9
      - ``handoff-abstract``, ``flow/abstract.tcl``
-     - No check of its own. The script stops unless the abstract has as many pins as the block
+     - ``check-abstract``, against the final DEF. The outline, each signal pin's direction, use, layer
+       and rectangle, and the VDD and VSS ports match the DEF, whose M8 and M9 straps match the Power
+       table. Every wire, via and pin shape of the DEF on M1 to M9 lies under an obstruction or a pin,
+       and no obstruction covers a pin. Metal inside the standard cells and SRAMs is not in the DEF and
+       is not checked
    * - ``mikkeli_me_ss.spef``, ``mikkeli_me_ff.spef``
      - Parasitics of the final layout
      - ``handoff-spef``, ``flow/handoff_spef.tcl``
@@ -347,10 +376,11 @@ or ff.
        slacks and each port's slack lie within 0.5 ps of the original SDC, and its worst slacks
        within 5 ps of the sign-off's
    * - ``mikkeli_me_<mode>_<corner>.lib``, ``mikkeli_me_<mode>_<corner>_early.lib``
-     - Late and early timing models, func and shift
-     - ``handoff-timing-models``, ``flow/timing_model.tcl`` and ``flow/calibrate_timing_model.py``
-     - ``check-timing-model``, every port arc within 2 ps of flat timing at the 4 fF port load, and
-       every output within 2 ps at 12 fF. It passes at 4 fF and fails at 12 fF (listed miss)
+     - Late and early timing models of the five modes at SS and FF
+     - ``handoff-timing-models``, ``flow/model_timing.tcl`` and ``flow/model_liberty.py``
+     - ``check-timing-model``, every port arc of each model within 2 ps of flat timing, either way,
+       at 4, 12 and 35 fF on every output and 10 and 75 ps at every input, clocks included. None of
+       these is an index point of the tables
    * - ``mikkeli_me_scan_chains.txt``
      - Scan chain definition
      - ``handoff-scan-chains``, a copy of the definition that ``scan-sim`` passed on

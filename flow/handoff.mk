@@ -35,7 +35,8 @@ HANDOFF_SPEF_FF ?= $(HANDOFF_DIR)/mikkeli_me_ff.spef
   check-handoff-netlist-selftest
 
 handoff: final handoff-gds handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-abstract handoff-timing-models \
-  handoff-scan-chains handoff-tap-map check-handoff-netlist check-handoff-sdc check-pin-order check-timing-model
+  handoff-scan-chains handoff-tap-map check-handoff-netlist check-handoff-sdc check-pin-order check-timing-model \
+  check-timing-model-selftest check-abstract check-abstract-selftest
 	@echo "PASS handoff: views in $(HANDOFF_DIR), their checks passed"
 
 # GDS and its notes

@@ -46,10 +46,11 @@ this folder.
 
 Timing models
 
-mikkeli_me_MODE_CORNER.lib (late) and mikkeli_me_MODE_CORNER_early.lib (early) model the func and
-shift modes at SS and FF. Read them as a pair, read_liberty -max for the late one and -min for the
-early one. They carry no derates, so the chip applies its own. The library headers say which arcs
-were calibrated against the flat design and at which load.
+mikkeli_me_MODE_CORNER.lib (late) and mikkeli_me_MODE_CORNER_early.lib (early) model each of the
+modes func, mbist, capture, shift and tap at SS and FF. Read them as a pair, read_liberty -max for
+the late one and -min for the early one. Their tables are flat timing of the routed block over the
+clock transition and the output load (1 to 50 fF), or the clock and data transitions (5 to 150 ps).
+They carry no derates or clock uncertainty, so the chip applies its own.
 
 Other views
 

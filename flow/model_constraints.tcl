@@ -1,11 +1,12 @@
 # Clocks and case analysis of one mode for the block's timing model, without port budgets, drivers
 # and derates. The caller sets mode_sdc, and block_view to flat or model.
 
-# write_timing_model leaves set_timing_derate out of its arcs, so the models hold the block's nominal
-# timing at their corner and are checked against nominal flat timing.
+# The models hold the block's nominal timing at their corner, so the chip applies its own derates, and
+# they are checked against nominal flat timing.
 
-# The model must not carry the budgets of ports.tcl or the driving cell, which write_timing_model would
-# count into every arc. We take the mode's settings and the port load from the head of those files.
+# The model must not carry the budgets of ports.tcl or the driving cell, since the chip's own driver
+# sets the transition at each pin. We take the mode's settings and the port load from the head of
+# those files.
 proc read_settings {file names} {
   set channel [open $file]
   set lines [split [read $channel] \n]

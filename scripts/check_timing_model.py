@@ -1,23 +1,21 @@
 #!/usr/bin/env python3
-"""Compare the port arcs of the block's timing model with those of the flat routed design."""
+"""Compare the port arcs of the block's timing models with those of the flat routed design."""
 
 import argparse
 import re
 import sys
+from collections import defaultdict
 
-# Tolerances in ps. Setup and hold are single values in the model, so they differ from flat timing by
-# rounding alone. Clock-to-output is calibrated onto the flat arrivals at the port load with the same
-# linear interpolation that the timer uses, so there only rounding is left. At the second load the
-# difference is the error of each table's slope, which calibration does not touch, plus the error of
-# linear interpolation between the table's load points. We estimated the latter from the curvature of
-# the tables (a quadratic through three neighbouring points) at 1.4 ps at worst (scan_out[0] falling,
-# func at SS), so the same 2 ps holds there and a larger difference is a slope error.
+# Tolerance in ps, either way. The models' tables are flat timing at their index points, so between
+# them the difference is the error of linear interpolation and of adding the effects of load, clock
+# transition and data transition, which the tables assume independent.
 TOLERANCE_PS = 2.0
-LOADED_TOLERANCE_PS = 2.0
 
 CHECKS = ("setup", "hold", "output_max", "output_min")
-ARC_LINE = re.compile(r"^(\S+) (setup|hold|output_max|output_min) (clk|tck) (rise|fall) (rise|fall) (-?\d+\.\d+)$")
+ARC_LINE = re.compile(r"^(\S+) (setup|hold|output_max|output_min) (clk|tck) (rise|fall) (rise|fall) "
+                      r"([\d.]+) ([\d.]+) (-?\d+\.\d+)$")
 PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
+TEMPLATE = re.compile(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", re.S)
 
 
 def write_wrapper(netlist, top, cell, path):
@@ -57,104 +55,128 @@ def read_arcs(path, problems):
         if not match:
             problems.append(f"unparsed line {path}:{number}: {line}")
             continue
-        port, check, clock, edge, data, slack = match.groups()
-        key = (port, check, clock, edge, data)
+        port, check, clock, edge, data, load, transition, slack = match.groups()
+        key = (port, check, clock, edge, data, float(load), float(transition))
         if key in arcs:
-            problems.append(f"arc listed twice in {path}: {' '.join(key)}")
+            problems.append(f"arc listed twice in {path}: {' '.join(map(str, key))}")
         arcs[key] = float(slack)
     if not arcs:
         problems.append(f"no arcs in {path}")
     return arcs
 
 
-def compare_arcs(flat, model, tolerance, load, problems):
-    """Rows of the report, and the worst difference and count of arcs by check"""
-    rows = []
-    worst = {}
-    counts = {}
-    for key in sorted(set(flat) | set(model)):
-        name = " ".join(key)
-        if key not in model:
-            problems.append(f"missing in the model at {load}: {name}")
-            continue
-        if key not in flat:
-            problems.append(f"not in the flat design at {load}: {name}")
-            continue
-        difference = model[key] - flat[key]
-        worst[key[1]] = max(worst.get(key[1], 0.0), abs(difference))
-        counts[key[1]] = counts.get(key[1], 0) + 1
-        verdict = "ok" if abs(difference) <= tolerance else "OUT"
-        if verdict == "OUT":
-            problems.append(f"outside {tolerance} ps at {load}: {name} flat {flat[key]:.3f} model {model[key]:.3f}")
-        rows.append(f"{key[0]:16} {key[1]:10} {key[2]:4} {key[3]:5} {key[4]:5} {flat[key]:10.3f} "
-                    f"{model[key]:10.3f} {difference:8.3f}  {verdict}")
-    return rows, worst, counts
+def index_points(path, problems):
+    """Loads and transitions at the index points of the model's tables"""
+    loads, transitions = set(), set()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        problems.append(f"cannot read {path}: {error.strerror}")
+        return loads, transitions
+    templates = TEMPLATE.findall(text)
+    for name, body in templates:
+        variables = dict(re.findall(r"variable_(\d)\s*:\s*(\w+)", body))
+        for number, values in re.findall(r'index_(\d)\s*\(\s*"([^"]+)"', body):
+            points = {float(value) for value in values.split(",")}
+            if variables.get(number) == "total_output_net_capacitance":
+                loads |= points
+            elif variables.get(number, "").endswith("transition"):
+                transitions |= points
+    if not loads or not transitions:
+        problems.append(f"no load or transition index in the templates of {path}")
+    return loads, transitions
 
 
-def by_check(worst, counts):
-    return ", ".join(f"{check} {worst[check]:.3f} ({counts[check]})" for check in CHECKS if check in counts)
+def point(load, transition):
+    return f"{load:g} fF, {transition:g} ps"
 
 
 def compare(args):
     problems = []
-    flat = read_arcs(args.flat, problems)
+    flat = {}
+    for path in args.flat:
+        for key, slack in read_arcs(path, problems).items():
+            if key in flat:
+                problems.append(f"arc in two flat files: {' '.join(map(str, key))}")
+            flat[key] = slack
     model = read_arcs(args.model, problems)
-    flat_loaded = read_arcs(args.flat_loaded, problems)
-    model_loaded = read_arcs(args.model_loaded, problems)
-    for path, arcs in ((args.flat_loaded, flat_loaded), (args.model_loaded, model_loaded)):
-        inputs = [key for key in arcs if key[1] not in ("output_max", "output_min")]
-        if inputs:
-            problems.append(f"input arcs in {path}, which should hold outputs only: {' '.join(inputs[0])}")
 
-    # Both sides must name the same second load in their heads
-    loads = []
-    for path in (args.flat_loaded, args.model_loaded):
-        try:
-            head = open(path).readline()
-        except OSError:
-            head = ""
-        match = re.search(r" at ([-\d.]+) fF,", head)
-        if match:
-            loads.append(float(match.group(1)))
-        else:
-            problems.append(f"no load in the head of {path}")
-    if len(loads) == 2 and loads[0] != loads[1]:
-        problems.append(f"second load {loads[0]:g} fF on the flat side, {loads[1]:g} fF on the model side")
+    # The check points must lie between the tables' index points
+    flat_points = sorted({key[5:] for key in flat})
+    model_points = sorted({key[5:] for key in model})
+    if flat_points != model_points:
+        problems.append(f"points differ: flat {flat_points}, model {model_points}")
+    index_loads, index_transitions = index_points(args.late_lib, problems)
+    loads = sorted({load for load, _ in flat_points})
+    transitions = sorted({transition for _, transition in flat_points})
+    for load in loads:
+        if load in index_loads:
+            problems.append(f"check load {load:g} fF is an index point of the model")
+    for transition in transitions:
+        if transition in index_transitions:
+            problems.append(f"check transition {transition:g} ps is an index point of the model")
+    if len(loads) < args.min_loads or len(transitions) < args.min_transitions:
+        problems.append(f"{len(loads)} loads and {len(transitions)} transitions compared, at least "
+                        f"{args.min_loads} and {args.min_transitions} wanted")
 
-    rows, worst, counts = compare_arcs(flat, model, args.tolerance, "the port load", problems)
-    loaded_rows, loaded_worst, loaded_counts = compare_arcs(flat_loaded, model_loaded, args.loaded_tolerance,
-                                                            "the second load", problems)
+    rows = []
+    worst = defaultdict(float)
+    worst_by_load = defaultdict(float)
+    optimistic = defaultdict(float)
+    counts = defaultdict(int)
+    for key in sorted(set(flat) | set(model)):
+        name = " ".join(key[:5])
+        at = point(*key[5:])
+        if key not in model:
+            problems.append(f"missing in the model at {at}: {name}")
+            continue
+        if key not in flat:
+            problems.append(f"not in the flat design at {at}: {name}")
+            continue
+        difference = model[key] - flat[key]
+        worst[(key[5:], key[1])] = max(worst[(key[5:], key[1])], abs(difference))
+        worst_by_load[key[5]] = max(worst_by_load[key[5]], abs(difference))
+        optimistic[key[5]] = max(optimistic[key[5]], difference)
+        counts[key[5:]] += 1
+        verdict = "ok" if abs(difference) <= args.tolerance else "OUT"
+        if verdict == "OUT":
+            problems.append(f"outside {args.tolerance} ps at {at}: {name} flat {flat[key]:.3f} model {model[key]:.3f}")
+        rows.append(f"{key[0]:16} {key[1]:10} {key[2]:4} {key[3]:5} {key[4]:5} {key[5]:6g} {key[6]:6g} "
+                    f"{flat[key]:10.3f} {model[key]:10.3f} {difference:8.3f}  {verdict}")
 
     # Margin against the derated flat timing, by check: how much better the model reads at worst
     margins = []
     if args.derated:
         derated = read_arcs(args.derated, problems)
         for check in CHECKS:
-            gaps = [(model[key] - derated[key], key) for key in model if key[1] == check and key in derated]
+            gaps = [(model[key] - derated[key], key) for key in derated if key[1] == check and key in model]
             if gaps:
                 gap, key = max(gaps)
                 margins.append(f"{check:10} {len(gaps):5} arcs, model up to {gap:7.3f} ps better than derated flat "
-                               f"({' '.join(key)})")
+                               f"({' '.join(map(str, key))})")
 
-    summary = (f"{args.label}: at the port load {len(rows)} arcs, tolerance {args.tolerance} ps, worst "
-               f"{by_check(worst, counts)}; at the second load {len(loaded_rows)} arcs, tolerance "
-               f"{args.loaded_tolerance} ps, worst {by_check(loaded_worst, loaded_counts)}; {len(problems)} problems")
-    header = (f"{'port':16} {'check':10} {'clk':4} {'edge':5} {'data':5} {'flat':>10} {'model':>10} {'diff':>8}\n")
+    by_load = ", ".join(f"{load:g} fF {worst_by_load[load]:.3f} (optimistic up to {max(optimistic[load], 0):.3f})"
+                        for load in loads)
+    summary = (f"{args.label}: {len(rows)} arcs at {len(flat_points)} points, tolerance {args.tolerance} ps, "
+               f"worst difference by load {by_load}; {len(problems)} problems")
     with open(args.report, "w") as file:
         file.write(f"Timing models against the flat design, {args.label}\n\n")
-        file.write(f"Flat arcs: {args.flat}, {args.flat_loaded}\nModel arcs: {args.model}, {args.model_loaded}\n")
-        file.write(f"Slack of each port arc with zero port delay and ideal input slew, in ps, under the mode's clocks\n"
-                   f"and case analysis, without derates. The model is read as the chip reads it, the late library\n"
-                   f"for max and the early one for min analysis, so output_max is the late and output_min the\n"
-                   f"early clock-to-output. Setup and hold include recovery and removal. The edge is the capture\n"
-                   f"edge at an input and the launch edge at an output. The difference is model minus flat, so a\n"
-                   f"positive one means that the model reads better.\n\n")
-        file.write(f"At the port load of the constraints, tolerance {args.tolerance} ps. The clock-to-output tables\n"
-                   f"are calibrated at this load.\n\n")
-        file.write(header + "\n".join(rows) + "\n\n")
-        file.write(f"Outputs at the second load, tolerance {args.loaded_tolerance} ps. This checks the slope of\n"
-                   f"each clock-to-output table.\n\n")
-        file.write(header + "\n".join(loaded_rows) + "\n\n")
+        file.write(f"Flat arcs: {', '.join(args.flat)}\nModel arcs: {args.model}\n")
+        file.write("Slack of each port arc with zero port delay, in ps, under the mode's clocks and case analysis,\n"
+                   "without derates, at each output load and input transition (clocks included). The model is\n"
+                   "read as the chip reads it, the late library for max and the early one for min analysis, so\n"
+                   "output_max is the late and output_min the early clock-to-output. Setup and hold include\n"
+                   "recovery and removal. The edge is the capture edge at an input and the launch edge at an\n"
+                   "output. The difference is model minus flat, so a positive one means that the model reads\n"
+                   f"better. Index points of the model: loads {sorted(index_loads)} fF, transitions\n"
+                   f"{sorted(index_transitions)} ps.\n\n")
+        file.write("Worst difference by point and check\n\n")
+        for at in flat_points:
+            line = ", ".join(f"{check} {worst[(at, check)]:.3f}" for check in CHECKS if (at, check) in worst)
+            file.write(f"  {point(*at):16} {counts[at]:5} arcs  {line}\n")
+        file.write(f"\n{'port':16} {'check':10} {'clk':4} {'edge':5} {'data':5} {'load':>6} {'trans':>6} "
+                   f"{'flat':>10} {'model':>10} {'diff':>8}\n")
+        file.write("\n".join(rows) + "\n\n")
         if margins:
             file.write("Not compared: the model against flat timing under the block's derates\n")
             file.write("\n".join(margins) + "\n\n")
@@ -183,15 +205,15 @@ def main():
     wrapper.add_argument("--cell", default="mikkeli_me")
 
     arcs = commands.add_parser("compare", help="compare the flat and model arcs")
-    arcs.add_argument("flat")
-    arcs.add_argument("model")
-    arcs.add_argument("--flat-loaded", required=True, help="flat output arcs at the second load")
-    arcs.add_argument("--model-loaded", required=True, help="model output arcs at the second load")
+    arcs.add_argument("--flat", nargs="+", required=True, help="flat arcs, one file for each load")
+    arcs.add_argument("--model", required=True, help="model arcs at every load")
+    arcs.add_argument("--late-lib", required=True, help="late model, for its index points")
     arcs.add_argument("--derated", help="flat arcs under the derates, reported and not compared")
     arcs.add_argument("--report", required=True)
     arcs.add_argument("--label", required=True)
     arcs.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
-    arcs.add_argument("--loaded-tolerance", type=float, default=LOADED_TOLERANCE_PS)
+    arcs.add_argument("--min-loads", type=int, default=3)
+    arcs.add_argument("--min-transitions", type=int, default=2)
 
     args = parser.parse_args()
     if args.command == "wrapper":

@@ -36,16 +36,18 @@ source [file join [file dirname [file normalize [info script]]] .. flow model_co
 # sets the outputs' own load to zero before reading it. The model side has no parasitics and takes
 # set_load.
 if {$design eq "flat"} {
-  set output_load $::env(SPEF_PORT_LOAD)
+  set loads [list $::env(SPEF_PORT_LOAD)]
   set_load 0 [all_outputs]
   read_spef $::env(SPEF_FILE)
 } else {
-  set output_load $port_load
+  set loads $::env(LOADS)
 }
+set transitions $::env(TRANSITIONS)
 
 # Each clock launches and captures at every port in turn, first on its rising and then on its falling
-# edge. Both sides run under the same clocks, uncertainty and load, so a difference of slack at a port
-# is a difference of its arc. The edge is the capture edge at an input and the launch edge at an output.
+# edge. Both sides run under the same clocks, uncertainty, transitions and load, so a difference of
+# slack at a port is a difference of its arc. The edge is the capture edge at an input and the launch
+# edge at an output.
 set_clock_groups -asynchronous -group clk -group tck
 
 # A port that the case analysis holds constant has no arc, though the flat design gives it a slack of zero
@@ -59,12 +61,10 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set outputs [all_outputs]
+set clock_ports [get_ports {clk tck}]
 
-proc write_arcs {path title {ports {}}} {
-  global inputs outputs
-  if {$ports eq ""} {
-    set ports [concat $inputs $outputs]
-  }
+proc write_arcs {path title} {
+  global inputs outputs clock_ports loads transitions design
   set arcs [open $path w]
   puts $arcs "# $title"
   puts $arcs "# held constant: $::constant_ports"
@@ -75,18 +75,26 @@ proc write_arcs {path title {ports {}}} {
       set_false_path -from $inputs -${other}_to [get_clocks $clock]
       set_false_path -${other}_from [get_clocks $clock] -to $outputs
 
-      foreach port $ports {
-        set name [get_full_name $port]
-        if {[get_property $port direction] eq "input"} {
-          set checks {setup max hold min}
-        } else {
-          set checks {output_max max output_min min}
+      foreach load $loads {
+        if {$design eq "model"} {
+          set_load $load $outputs
         }
-        foreach data {rise fall} {
-          foreach {check delay} $checks {
-            set slack [get_property $port slack_${delay}_${data}]
-            if {$slack ne "INF"} {
-              puts $arcs [format "%s %s %s %s %s %.3f" $name $check $clock $edge $data $slack]
+        foreach transition $transitions {
+          set_input_transition $transition [concat $clock_ports $inputs]
+          foreach port [concat $inputs $outputs] {
+            set name [get_full_name $port]
+            if {[get_property $port direction] eq "input"} {
+              set checks {setup max hold min}
+            } else {
+              set checks {output_max max output_min min}
+            }
+            foreach data {rise fall} {
+              foreach {check delay} $checks {
+                set slack [get_property $port slack_${delay}_${data}]
+                if {$slack ne "INF"} {
+                  puts $arcs [format "%s %s %s %s %s %g %g %.3f" $name $check $clock $edge $data $load $transition $slack]
+                }
+              }
             }
           }
         }
@@ -101,27 +109,15 @@ proc write_arcs {path title {ports {}}} {
   close $arcs
 }
 
-# Arcs at the port load
+# Arcs at each load and input transition, clocks included
 set mode [file rootname [file tail $mode_sdc]]
-if {[info exists ::env(ARCS)]} {
-  if {$output_load != $port_load} {
-    error "the outputs carry $output_load fF, the port load is $port_load fF"
-  }
-  write_arcs $::env(ARCS) "port arcs of the $design design, $mode"
-}
-
-# Clock-to-output again at a second load on every output, for the slope of the model's tables
-if {[info exists ::env(LOADED_ARCS)]} {
-  if {$design eq "model"} {
-    set output_load $::env(SECOND_LOAD)
-    set_load $output_load $outputs
-  }
-  write_arcs $::env(LOADED_ARCS) "output arcs of the $design design at $output_load fF, $mode" $outputs
-}
+write_arcs $::env(ARCS) "port arcs of the $design design, $mode, loads $loads fF, transitions $transitions ps"
 
 # The model leaves out the on-chip variation, so the flat side also gives the arcs under the block's
 # derates. These show the margin that a chip timing with the model must hold, and are not compared.
 if {$design eq "flat" && [info exists ::env(DERATED_ARCS)]} {
   source [file join $constraints_dir derates.tcl]
-  write_arcs $::env(DERATED_ARCS) "port arcs of the flat design under its derates, $mode"
+  set transitions [lrange $transitions 0 0]
+  write_arcs $::env(DERATED_ARCS) "port arcs of the flat design under its derates, $mode, loads $loads fF,\
+    transitions $transitions ps"
 }

@@ -9,7 +9,7 @@ SIGNOFF_OWN = $(BUILD)/signoff-own
 SIM_JOBS ?= 4
 # The hand-off runs once the sign-off command is done, so it may take more of the machine. With -k a
 # failed check leaves the other views and checks to finish.
-SIGNOFF_HANDOFF_JOBS ?= 8
+SIGNOFF_HANDOFF_JOBS ?= 12
 
 # Inputs of the own checks. They are read as they are, so these targets never start the layout.
 OWN_CHECK_DIR = $(BUILD)/own-checks
