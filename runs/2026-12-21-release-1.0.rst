@@ -149,10 +149,16 @@ die                                       290.68 x 207.63 um, 60,354 um2 (at mos
 routed utilization                        52.72%
 logic cells, synthesized                  66,894
 coverage                                  97.6% of lines, 95.2% of branches
-mutants, default draw                     29 of 30, 20 of 20 in control
+mutants, default draw                     29 of 30, 19 of 20 in control (corrected, see below)
 DRC                                       0 router violations, 0 judged markers (four draws)
 ========================================= ==================================================
 
 Not run or not met: the timing models' slope (above); a check of the abstract against the GDS; DRC
 on the windows that no draw took (about 364 of 630, see the DRC record); SRAM timing, power and drop
 beyond their typical-only views, which stay estimates.
+
+Correction, made with the release 1.0.1 record: the table first gave the control draw as 20 of 20.
+For this design the sign-off's mutant check gives 19 of 20 there: the commit that last changed the
+bench recorded 19 of 20, no RTL, bench or sign-off setting changed from it to release 1.0, and the
+release 1.0.1 run of the same design has 19 of 20. The survivor is the lane pipeline enable row of
+``tb/pending``.

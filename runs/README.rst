@@ -34,8 +34,13 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-21   4b16081   sign-off run 5        sign-off, PASS         +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   sign-off run 5 (simulations not run)
 12-21   bf2c15d   sign-off run 6        sign-off, PASS         +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0 (hand-off models miss at 12 fF)
 12-21   bf2c15d   release bars          --release, PASS        +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0, --release
+12-21   bf2c15d   release 1.0 rebuild   final DEF              \-          \-       \-        n/r        \-      n/r        release 1.0.1 (same DEF)
+12-21   735e671   sign-off run 7        sign-off, PASS         +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0.1
+12-21   735e671   release bars          --release, PASS        +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0.1, --release
 12-21   4b16081   DRC seeds 1-3         drc only, PASS         \-          \-       \-        \-         \-, 0   11,884.7   DRC over further windows
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
-those commits leave as it is. Sign-off run 5 is the first whole ``make signoff`` from a clean checkout, and run 6 the release run.
+those commits leave as it is. Sign-off run 5 is the first whole ``make signoff`` from a clean
+checkout, run 6 the release 1.0 run and run 7 the release 1.0.1 run. The release 1.0 rebuild ran
+``make final`` alone on a fresh clone of that release, to compare its final DEF with run 7's.

@@ -10,83 +10,99 @@ full scan, memory BIST and a TAP.
 
 ![Routed mikkeli_me](doc/images/routed.png)
 
-The picture is the routed design of release 1.0: the transpose, spectrum, best-error and candidate
-macros in the north band, the four tile macros in a row in the south, the stream pins beside them on
-the south edge and the other pins on the west edge. The release run rebuilt it from a clean checkout
-of the release commit, and it is bit for bit the layout of sign-off run 5 (see `runs/`).
+The picture is the routed design of releases 1.0 and 1.0.1, which share one layout: the transpose,
+spectrum, best-error and candidate macros in the north band, the four tile macros in a row in the
+south, the stream pins beside them on the south edge and the other pins on the west edge. The
+release 1.0.1 run rebuilt it from a clean checkout of its release commit, with the same final DEF
+as release 1.0, which is bit for bit the layout of sign-off run 5 (see `runs/`).
 
 ## Targets and results
 
-Figures are from the release run (sign-off run 6, commit bf2c15d) unless the row names another run.
+Figures are from the release 1.0.1 run (sign-off run 7, commit 735e671) unless the row names another
+run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Whole sign-off, five modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, none open, the record of run 5 matched | release run | bf2c15d |
-| Release bars of the sign-off | nothing open | SIGNOFF PASS with `--release`: 29 checks passed | release run, `--release` | bf2c15d |
-| Setup, every mode, slow corner | 0 ps or more | +27.5 ps (func, mbist, capture, tap), +713.8 ps (shift) | release run | bf2c15d |
-| Hold, every mode, fast corner | 0 ps or more | +7.4 ps | release run | bf2c15d |
-| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.07%, VSS 1.91% | release run | bf2c15d |
-| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | bf2c15d |
-| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um | release run | bf2c15d |
-| Bench runs | all pass, under 40 s | 10 of 10 | release run | bf2c15d |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (one more in each proved equivalent) | release run, default draw | bf2c15d |
-| RTL coverage | 90% of lines and branches | 97.6% lines, 95.2% branches | release run | bf2c15d |
-| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 66,894 (LANES=4; the plan is corrected to about 67,000) | own cell count | bf2c15d |
-| Routed utilization and outline | 53% at 1.4:1 | 52.72% in a 290.68 x 207.63 um die | own routed-area check | bf2c15d |
-| Clock at the registers, slow corner | port skew at most 47 ps | mean 315 ps, skew 19.5 ps, port skew 7.6 ps | release run | bf2c15d |
+| Whole sign-off, five modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, none open, the record of run 5 matched | release run | 735e671 |
+| Release bars of the sign-off | nothing open | SIGNOFF PASS with `--release`: 29 checks passed | release run, `--release` | 735e671 |
+| Setup, every mode, slow corner | 0 ps or more | +27.5 ps (func, mbist, capture, tap), +713.8 ps (shift) | release run | 735e671 |
+| Hold, every mode, fast corner | 0 ps or more | +7.4 ps | release run | 735e671 |
+| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.07%, VSS 1.91% | release run | 735e671 |
+| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 735e671 |
+| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um | release run | 735e671 |
+| Bench runs | all pass, under 40 s | 10 of 10 | release run | 735e671 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 19 of 20 in control; the two survivors are argued in `tb/pending` and the test plan | release run, default draw | 735e671 |
+| RTL coverage | 90% of lines and branches | 97.6% lines, 95.2% branches | release run | 735e671 |
+| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 66,894 (LANES=4; the plan is corrected to about 67,000) | own cell count | 735e671 |
+| Routed utilization and outline | 53% at 1.4:1 | 52.72% in a 290.68 x 207.63 um die | own routed-area check | 735e671 |
+| Clock at the registers, slow corner | port skew at most 47 ps | mean 315 ps, skew 19.5 ps, port skew 7.6 ps | release run | 735e671 |
 | Hold buffers | about 5,000 budgeted | 812 | clock tree and global route | bf2c15d |
-| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,062 or 1,063 cells, 39 lockups, 20,223 shifts without an error on the final netlist | own scan simulation | bf2c15d |
-| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 11,125 cycles; 16 of 16 runs on the final netlist, a clean one, one naming each of the 14 faulted macros, and one with a fault that only the last March reads find | own MBIST simulation | bf2c15d |
-| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist, 1,877 cycles checked | own reset simulation | bf2c15d |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own SLVT check | bf2c15d |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | bf2c15d |
+| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,062 or 1,063 cells, 39 lockups, 20,223 shifts without an error on the final netlist | own scan simulation | 735e671 |
+| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 11,125 cycles; 16 of 16 runs on the final netlist, a clean one, one naming each of the 14 faulted macros, and one with a fault that only the last March reads find | own MBIST simulation | 735e671 |
+| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist, 1,877 cycles checked | own reset simulation | 735e671 |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own SLVT check | 735e671 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 735e671 |
 | DRC over further windows | no judged marker | 0 judged markers in the default draw and seeds 1 to 3, about 266 of 630 windows | four draws, `runs/2026-12-21-drc-draws.rst` | bf2c15d |
-| Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | bf2c15d |
-| Hand-off views | every view built and checked | every view built; netlist, SDC, pin-order, scan-chain and TAP-map checks pass; the timing models pass at the 4 fF port load and miss by up to 16.6 ps at 12 fF (open) | `make handoff` in the release run | bf2c15d |
+| Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | 735e671 |
+| Hand-off views | every view built and checked | every view built and its check passed; timing models of all five modes at SS and FF within 2 ps of flat timing at 4, 12 and 35 fF (worst 0.86, 0.95 and 1.26 ps); abstract against the final DEF, 0 problems | `make handoff` in the release run | 735e671 |
 
 Records of the runs and the table of runs are in `runs/`. The statement of work asks for one flat
 block, so timing across levels of a hierarchy does not apply: there is one level.
 
-## Release 1.0
+## Release 1.0.1
 
-The release commit is bf2c15d. The release run was one `make signoff` on a fresh clone of it with
-an empty build folder, followed by `signoff run signoff/mikkeli_me.toml --release` on that layout
-(`runs/2026-12-21-release-1.0.rst`). `make handoff`, which `make signoff` runs after the layout,
-builds every view for chip integration into `build/handoff/`:
+The release commit is 735e671. Release 1.0.1 hands over the layout of release 1.0 with timing models
+built from flat timing and an abstract checked against the layout; the RTL, constraints and layout
+did not change. The release run was one `make signoff` on a fresh clone of it with an empty build
+folder and eight threads, followed by `signoff run signoff/mikkeli_me.toml --release` on that layout
+(`runs/2026-12-21-release-1.0.1.rst`). A fresh clone of release 1.0 (bf2c15d) rebuilt its layout
+beside it, and the two final DEF files have the same SHA-256 checksum. `make handoff`, which `make
+signoff` runs after the layout, builds every view for chip integration into `build/handoff/`:
 
-| View | File | Check |
+| View | File | Check in the release run |
 |---|---|---|
-| GDS, SRAMs as black boxes, with a note of their placements | `mikkeli_me.gds`, `README` | the sign-off's drc, lvs and routing on the same file |
-| Netlist without tap, fill and decap cells | `mikkeli_me.v` | `check-handoff-netlist`, cell by cell against the final netlist |
-| Abstract | `mikkeli_me.lef` | read back by OpenROAD; no check against the GDS |
-| Timing models, late and early, func and shift, SS and FF | `mikkeli_me_MODE_CORNER.lib`, `..._early.lib` | `check-timing-model` against flat timing |
+| GDS, SRAMs as black boxes, with a note of their placements | `mikkeli_me.gds`, `README` | the sign-off's drc, lvs and routing on the same file: pass |
+| Netlist without tap, fill and decap cells | `mikkeli_me.v` | `check-handoff-netlist`, cell by cell against the final netlist: pass |
+| Abstract | `mikkeli_me.lef` | `check-abstract`, against the final DEF (outline, 327 signal pins, supply straps on M8 and M9, obstructions over 2,406,694 shapes on M1 to M9): pass, 0 problems; its bad inputs, a moved pin and a missing obstruction, fail |
+| Timing models, late and early, for func, mbist, capture, shift and tap at SS and FF | `mikkeli_me_MODE_CORNER.lib`, `..._early.lib` | `check-timing-model`, every arc against flat timing at 4, 12 and 35 fF and at 10 and 75 ps, 2 ps either way: 10 of 10 pass, worst 0.86, 0.95 and 1.26 ps at the three loads; its five bad inputs fail |
 | SPEF at SS and FF | `mikkeli_me_ss.spef`, `mikkeli_me_ff.spef` | read by the SDC and model checks |
-| Standalone SDC of each mode | `mikkeli_me_MODE.sdc` | `check-handoff-sdc`, against the original SDC and the sign-off |
-| Pin order | `mikkeli_me_pins.csv` | `check-pin-order`, against `flow/pin_order.tcl` |
-| Scan-chain definition | `mikkeli_me_scan_chains.txt` | the scan shift simulation runs on this file |
-| TAP instruction map | `mikkeli_me_tap.csv` | `tap-map-sim` reads every register back through the TAP |
+| Standalone SDC of each mode | `mikkeli_me_MODE.sdc` | `check-handoff-sdc`, against the original SDC and the sign-off: pass |
+| Pin order | `mikkeli_me_pins.csv` | `check-pin-order`, against `flow/pin_order.tcl`: pass |
+| Scan-chain definition | `mikkeli_me_scan_chains.txt` | the scan shift simulation runs on this file: pass |
+| TAP instruction map | `mikkeli_me_tap.csv` | `tap-map-sim` reads every register back through the TAP: pass |
 
-The integration notes (`doc/integration.rst`) take a chip integrator through the views.
+The integration notes (`doc/integration.rst`) take a chip integrator through the views, with the
+tables of the models and how the chip reads the late and early model of each mode.
 
 Signed off: the whole sign-off (SIGNOFF PASS in every mode at SS, TT and FF, with the
-release bars) and every own check of the layout and the final netlist: cell count, SLVT share,
-routed utilization, clock tree, floorplan, pin and scan targets, the scan shift through all 16
-chains, MBIST on all 14 macros and the four-state reset run.
+release bars), every hand-off view and its check, and every own check of the layout and the final
+netlist: cell count, SLVT share, routed utilization, clock tree, floorplan, pin and scan targets, the
+scan shift through all 16 chains, MBIST on all 14 macros and the four-state reset run. `make
+signoff` ended with no failed row.
 
 Open:
 
-- The hand-off timing models: their clock-to-output tables rise too little with load, and at
-  12 fF they read up to 14.1 ps (SS) and 16.6 ps (FF) early against flat timing. They are exact at
-  the 4 fF port load. The row `handoff/timing_model` in `tb/pending` has the figures, and `make
-  signoff` ends with this one failed row.
+- The SRAM views are typical only, so paths through the macros, in the sign-off and in the models,
+  their power and their share of the drop are estimates.
+- Both SPEF files carry the same wires, because the kit's extraction rules have one corner.
+- The abstract check compares with the DEF, which holds no metal inside the standard cells and SRAMs.
+- A model entry off the two swept lines of its table is the sum of two measured changes; the check
+  tests that sum at six points a case, not at every entry.
+- The models carry no derates, and flat timing under the sign-off's derates reads up to 32.2 ps (SS)
+  and 18.4 ps (FF) worse than they do: the chip applies its own.
+- Outputs driven over a long wire by a small buffer, such as `scan_out[15]`, have large transitions
+  at high load (642 ps at 50 fF at SS); the integration notes ask the chip to buffer such an output
+  next to the pin if it loads it well beyond 4 fF.
 - Survivors of the mutant draws that change no port are listed with their probes and reasons in
   `tb/pending` (eight rows); none fails the sign-off's mutant bars.
-- The SRAM views are typical only, so paths through the macros, their power and their share of the
-  drop are estimates.
-- The abstract has no check against the GDS, and both SPEF files carry the same wires, because the
-  kit's extraction rules have one corner.
 - Not run: DRC on the windows that no draw took (about 364 of 630), and a lower hold-repair
   margin than 10 ps.
+
+## Release 1.0
+
+Release 1.0 (bf2c15d, `runs/2026-12-21-release-1.0.rst`) has the same layout and sign-off. Its
+timing models were the generator's tables shifted onto flat timing at 4 fF, which the new check
+finds up to 72 ps early at 35 fF, and its abstract had no check; release 1.0.1 replaces both.
 
 ## Using it
 
