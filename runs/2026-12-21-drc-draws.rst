@@ -29,3 +29,34 @@ an hour each on four threads, three at a time beside the release run.
 
 Not run: the remaining windows (about 364), and density rules, which the configuration does not ask
 for.
+
+Release 1.0.1 layout, seeds 1 to 6
+----------------------------------
+
+On the layout of the release 1.0.1 run (``735e671``, the same final DEF as release 1.0) the drc check
+ran again with seeds 1 to 6, each alone with its own output folder and four threads, after the
+release run and beside the default draws of its two sign-off runs::
+
+    signoff run signoff/mikkeli_me.toml --only drc --seed N -j 4 --out build/signoff-drc-seedN
+
+============ ========== ================================================= ======
+draw         windows    markers                                           judged
+============ ========== ================================================= ======
+default      126        95,530 in 14 rules that stock blocks break too    0
+seed 1       126        97,399 in 17 such rules                           0
+seed 2       126        96,485 in 16 such rules                           0
+seed 3       126        94,355 in 15 such rules                           0
+seed 4       126        95,228 in 17 such rules                           0
+seed 5       126        93,187 in 15 such rules                           0
+seed 6       126        94,401 in 16 such rules                           0
+============ ========== ================================================= ======
+
+Every draw passed (``PASS drc 3 of 3 items passed``), in 44 to 50 minutes each. Seeds 1 to 3 gave
+the same marker counts as on the GDS of run 5. The windows were matched this time by their content:
+a SHA-256 of each window's GDS records with the header dates left out, so that the same window drawn
+twice gives the same sum. The default draw of ``make signoff`` and that of the release bars gave the
+same 126 sums. The seven draws cover 336 different windows of the 630 (53% of the die); any two
+share 44 to 63. The default draw and seeds 1 to 3 alone cover 270, where the earlier match by shape
+centres had counted about 266.
+
+Not run: the remaining 294 windows, and density rules, which the configuration does not ask for.

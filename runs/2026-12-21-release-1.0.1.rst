@@ -234,5 +234,5 @@ Open
 - An output driven over a long wire by a small buffer, such as ``scan_out[15]``, has a large
   transition at the chip's load (642 ps at 50 fF at SS). The models give it, and the layout is that
   of release 1.0, unchanged.
-- Not run, as in release 1.0: DRC on the windows that no draw took (about 364 of 630), and a
-  hold-repair margin lower than 10 ps.
+- Not run: DRC on the windows that no draw took, 294 of 630 after the default draw and seeds 1 to 6
+  on this layout (DRC draws record), and a hold-repair margin lower than 10 ps.

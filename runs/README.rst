@@ -38,6 +38,7 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-21   735e671   sign-off run 7        sign-off, PASS         +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0.1
 12-21   735e671   release bars          --release, PASS        +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0.1, --release
 12-21   4b16081   DRC seeds 1-3         drc only, PASS         \-          \-       \-        \-         \-, 0   11,884.7   DRC over further windows
+12-21   735e671   DRC seeds 1-6         drc only, PASS         \-          \-       \-        \-         \-, 0   11,884.7   DRC over further windows
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which

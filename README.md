@@ -42,7 +42,7 @@ run.
 | Four-state reset, vec_ready low | no control output unknown | pass on the final netlist, 1,877 cycles checked | own reset simulation | 735e671 |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own SLVT check | 735e671 |
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 735e671 |
-| DRC over further windows | no judged marker | 0 judged markers in the default draw and seeds 1 to 3, about 266 of 630 windows | four draws, `runs/2026-12-21-drc-draws.rst` | bf2c15d |
+| DRC over further windows | no judged marker | 0 judged markers in the default draw and seeds 1 to 6, 336 of 630 windows | seven draws, `runs/2026-12-21-drc-draws.rst` | 735e671 |
 | Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | 735e671 |
 | Hand-off views | every view built and checked | every view built and its check passed; timing models of all five modes at SS and FF within 2 ps of flat timing at 4, 12 and 35 fF (worst 0.86, 0.95 and 1.26 ps); abstract against the final DEF, 0 problems | `make handoff` in the release run | 735e671 |
 
@@ -95,8 +95,8 @@ Open:
   next to the pin if it loads it well beyond 4 fF.
 - Survivors of the mutant draws that change no port are listed with their probes and reasons in
   `tb/pending` (eight rows); none fails the sign-off's mutant bars.
-- Not run: DRC on the windows that no draw took (about 364 of 630), and a lower hold-repair
-  margin than 10 ps.
+- Not run: DRC on the windows that no draw took (294 of 630), and a lower hold-repair margin than
+  10 ps.
 
 ## Release 1.0
 
