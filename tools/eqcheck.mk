@@ -4,12 +4,16 @@
 # real folder with its inputs in in/. Scan is checked with scan_en held at 0 and the scan outputs taken
 # off both sides, since the RTL ties them low.
 # $(call prove_equivalence,NETLIST,DIR)
-define prove_equivalence
+prove_equivalence = $(call prove_equivalence_with,$(1),$(2),$(RTL_FILES),$(SYNTH_DIR)/stages)
+
+# The same against other RTL, with the hints of its own synthesis
+# $(call prove_equivalence_with,NETLIST,DIR,RTL_FILES,STAGES_DIR)
+define prove_equivalence_with
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equivalence: $(2)/eqcheck.log"
 	@gatesyn ref --top mikkeli_me $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
-	@cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
+	@cp -r $(4) $(2)/in/stages
 	@sed -e '/^module mikkeli_me/,/);/{/^ *scan_out,$$/d;s/,\( *\)scan_out);$$/);/}' \
 	  -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(1) > $(2)/in/net.v
 	@sed -e "s|LIBERTY_FILES|[$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SYNTH_LIBS) $(MACRO_LIBS)))]|" \

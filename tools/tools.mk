@@ -42,6 +42,19 @@ define run_orfs
 	  || (tail -40 $(ORFS_LOGS)/make_$(firstword $(1)).log; exit 1)
 endef
 
+# The flow's stages on another variant of the layout (FLOW_VARIANT), whose inputs the caller put in place
+# $(call run_orfs_variant,VARIANT,TARGETS,LOG_DIR)
+define run_orfs_variant
+	@echo "layout: $(2), variant $(1), logs in $(3)"
+	@mkdir -p $(3)
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
+	  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(1) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+	  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  PLATFORM_TCL=$(CURDIR)/tools/layout_hooks.tcl CORNERS="slow fast" $(2) \
+	  > $(3)/make_$(firstword $(2)).log 2>&1 \
+	  || (tail -40 $(3)/make_$(firstword $(2)).log; exit 1)
+endef
+
 # Layout tool on a script of flow/, with the settings of $(3) in its environment
 # $(call run_layout,SCRIPT,LOG,SETTINGS)
 define run_layout
