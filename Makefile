@@ -187,6 +187,9 @@ early: $(ORFS_RESULTS)/3_place.odb
 
 ci-flow: synth floorplan place picture check-constraints check-floorplan check-floorplan-faults equivalence early
 
+# Which release the sign-off, the own checks and the hand-off judge
+include eco/release.mk
+
 # Simulation checks
 include tests/sims.mk
 
@@ -199,6 +202,9 @@ include flow/handoff_timing.mk
 include flow/handoff_abstract.mk
 include flow/handoff_test.mk
 
+# Release 1.1: the functional ECO on the released layout
+include eco/eco.mk
+
 # Function: sign-off's lock, design, bench, mutants and coverage checks on the RTL
 ci-function:
 	@mkdir -p $(BUILD)
@@ -206,9 +212,23 @@ ci-function:
 	  > $(BUILD)/signoff-function.log 2>&1 || { tail -40 $(BUILD)/signoff-function.log; exit 1; }
 	@tail -3 $(BUILD)/signoff-function.log
 
-# The test command of the README
-ci: ci-function sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest \
-  check-pin-order-selftest check-handoff-netlist-selftest tap-map-sim tap-map-sim-selftest ci-flow
+# The test command of the README: three groups side by side, each in order. The layout group builds
+# the released layout to GDS, since the ECO's proof starts from its routed database.
+CI_CHECKS = sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest \
+  check-pin-order-selftest check-handoff-netlist-selftest tap-map-sim tap-map-sim-selftest
+.PHONY: ci-group-function ci-group-checks ci-group-layout
+ci:
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory -j3 ci-group-function ci-group-checks ci-group-layout
+
+ci-group-function:
+	$(MAKE) --no-print-directory -j1 ci-function eco-ci-function
+
+ci-group-checks:
+	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
+
+ci-group-layout:
+	$(MAKE) --no-print-directory -j1 ci-flow eco-equiv
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \

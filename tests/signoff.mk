@@ -1,8 +1,8 @@
 # Whole sign-off: the layout to GDS, the sign-off command, our own checks and the simulation checks
 # on the final netlist
 
-SIGNOFF_CONFIG = signoff/mikkeli_me.toml
-SIGNOFF_LIMITS = signoff/mikkeli_me.limits.toml
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_CONFIG_NAME).toml
+SIGNOFF_LIMITS = signoff/$(SIGNOFF_CONFIG_NAME).limits.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_OWN = $(BUILD)/signoff-own
@@ -107,9 +107,9 @@ define signoff_step
 	  printf '%-22s %-15s %7s  %s\n' $(1) $$result $$(($$(date +%s) - start))s "$$summary" >> $(SIGNOFF_OWN)/table
 endef
 
-# From a clean checkout to GDS, then every check. Each check runs whatever the others gave, and
+# From a clean checkout to GDS of the release (eco/release.mk), then every check. Each check runs whatever the others gave, and
 # make fails at the end if the sign-off command or any own check failed.
-signoff: final
+signoff: $(SIGNOFF_LAYOUT)
 	@rm -rf $(SIGNOFF_OWN)
 	@mkdir -p $(SIGNOFF_OWN)
 	@printf '%-22s %-15s %7s  %s\n' check result time summary > $(SIGNOFF_OWN)/table
