@@ -230,3 +230,160 @@ Not covered
 * Gate-level runs of this bench (the sign-off's gatesim check) need the synthesized and final
   netlists and have not been run yet.
 * The TAP's Exit2-to-Update paths and BYPASS with instruction codes other than 0xF are not used.
+
+Peak threshold (release 1.1)
+----------------------------
+
+Release 1.1 adds PEAK_MIN at offset 0x18, a signed 16-bit threshold in bits 15:0 that a local
+maximum of the surface must reach (``centre >= peak_min``) to enter the picker's list. A block samples
+it together with FLOOR when its forward column pass of tile B begins. It resets to 0x00008000
+(-32768) with ``rst_n`` only and keeps its value through BIST and ``trst_n``. At the reset value every
+sample passes, so the ten runs above and their cases are unchanged.
+
+The reference model applies the threshold in its picker, and its setup registers hand each block the
+FLOOR and PEAK_MIN that the block sampled. The threshold cases add lines to ``case.hex`` after the
+six described above: the PEAK_MIN word to write before the traffic (``FFFFFFFF`` for none), the
+number of writes during the traffic, and for each write its word, the number of words that must
+have been taken before it, and a further delay in cycles. The generator decides which block takes
+each write from the pass schedule and refuses a write that lands within 2,000 cycles of a block's
+sampling edge or of its inverse column pass.
+
+Cases
+~~~~~
+
+The pictures of the threshold cases have a pan and, at the center of each block, an object with a
+motion of its own, so that every block has two motion peaks well above its other two peaks.
+
+=============  ======  ======================================================================
+Case           Blocks  Content and the generator's checks
+=============  ======  ======================================================================
+peak_some      3       PEAK_MIN 1,100 (0x0000044C) between the motion peaks (1,546 and up) and
+                       the others (809 and below). Each block keeps two of its four peaks, and
+                       every block's words differ from those at the reset value (84 to 94
+                       words)
+peak_negative  3       The pictures of peak_some with 0xFFFFFBB4 (-1,100). The words equal those
+                       at the reset value, because every peak of these blocks is positive.
+                       Read as unsigned (64,436) the threshold would remove every peak, and by
+                       magnitude it would act as peak_some. Both change the words of every
+                       block
+peak_equal     3       PEAK_MIN 1,955 (0x000007A3), the sample of block 1's object peak, which
+                       stays in the list. One more removes it and changes block 1's words
+peak_all       4       A frame of two rows of two blocks with PEAK_MIN 4,092, one above the
+                       highest peak. Every word is (0, 0) with index 0, and every block differs
+                       from the reset value
+peak_write     4       A row of four blocks. PEAK_MIN is written with the reset value, then with
+                       1,100 once word 512 has been taken (block 1 takes it), then with 0x7FFF
+                       14,400 cycles after word 1,024 (block 2 takes it, block 1 keeps 1,100).
+                       The words change if the first write goes to block 0 or to block 2, or the
+                       second to block 1 or to block 3
+peak_reset     4       Two frames of two blocks, the second with a pan of (+2, +5). PEAK_MIN
+                       1,100 for the first segment and the reset value for the second
+peak_bist      4       The pictures of peak_reset with 1,100 in both segments. The second
+                       segments of the two cases differ in both blocks
+=============  ======  ======================================================================
+
+Because a write during traffic is placed by the word count and a delay, its block depends on the
+pass schedule. With the source always valid and ``vec_ready`` always 1, the next block's forward
+column pass of tile B began 9,192 to 10,312 cycles after a block's last word in the workload run,
+and its inverse column pass 18,402 to 18,962 cycles after it. In the peak_min run the first write
+took effect 10,821 cycles before block 1 sampled, and the second 4,090 cycles after block 1 sampled
+and 4,277 cycles before block 1's inverse column pass began.
+
+Runs
+~~~~
+
+======================  ==========================  ===============================================
+Run                     Cases                       What it checks
+======================  ==========================  ===============================================
+test=peak_min           peak_some, peak_all,        PEAK_MIN reads 0x00008000 after reset, and
+                        peak_equal, peak_negative,  0x0000FFFF after a write of 0xFFFFFFFF. Four
+                        peak_write                  more patterns read back in bits 15:0 with 0 in
+                                                    bits 31:16, while writes to SCRATCH, 0x19 and
+                                                    0x1C change nothing in it and it changes
+                                                    nothing in them. The five cases then run one
+                                                    after another with every word compared and
+                                                    BLOCKS counted across them. Each write during
+                                                    traffic must take effect within 8 cycles of its
+                                                    planned edge and reads back
+test=peak_min_resets    peak_reset, peak_bist,      ``rst_n`` alone in mid-traffic with PEAK_MIN at
+                        peak_some                   1,100: a read of PEAK_MIN offered at the first
+                                                    edge after ``rst_n`` rises returns 0x00008000,
+                                                    and the next segment is exact at the reset
+                                                    value. BIST started in mid-traffic: PEAK_MIN
+                                                    reads 1,100 afterwards and the next segment is
+                                                    exact at 1,100. ``trst_n`` alone in
+                                                    mid-traffic: PEAK_MIN reads 1,100 while
+                                                    ``trst_n`` is low and in a read offered at the
+                                                    first clk edge after it rises, IDCODE reads
+                                                    back, and the remaining blocks are exact at
+                                                    1,100
+======================  ==========================  ===============================================
+
+The regs run writes and reads its unmapped addresses at 0x1B, 0x1C, 0x20, 0x40, 0x80 and 0xFC.
+It used 0x18 until release 1.0.1, and the register map of release 1.1 gives that offset to
+PEAK_MIN, so the case moved to addresses that stay unmapped in both releases.
+
+Every run now ends with a CRC-32 of the words it took (``vector checksum``), which is the CRC-32 of
+the case's ``vectors.hex`` words in little-endian byte order for a run that takes a whole case.
+With the bench of each release and the same checksum line, the ten runs gave the same checksum and
+word count on the release 1.0.1 RTL and on the release 1.1 RTL with PEAK_MIN at its reset value.
+
+=====================  ===========================  ===========================
+Run                    Release 1.0.1                Release 1.1
+=====================  ===========================  ===========================
+test=workload          0bc30ea1, 9,216 words        0bc30ea1, 9,216 words
+test=frame             99445c44, 16,384 words       99445c44, 16,384 words
+test=pans              018923f8, 4,096 words        018923f8, 4,096 words
+test=shift             88e02d7d, 6,144 words        88e02d7d, 6,144 words
+test=reset_core        597ebc10, 3,845 words        597ebc10, 3,845 words
+test=reset_tap         140c8f6d, 3,072 words        140c8f6d, 3,072 words
+test=bist              6c2401a7, 5,120 words        6c2401a7, 5,120 words
+test=stalls +seed=1    c141cb1c, 4,096 words        c141cb1c, 4,096 words
+test=stalls +seed=2    c141cb1c, 4,096 words        c141cb1c, 4,096 words
+test=regs              c0b29506, 3,072 words        c0b29506, 3,072 words
+=====================  ===========================  ===========================
+
+Since every word is compared with the model, equal checksums follow from two passing runs. They add
+that the resets and BIST cut the stream after the same number of words on both releases.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``make reset-sim RESET_ARGS=+peak_min`` makes the first read after release one of PEAK_MIN, which
+must return 0x00008000. The option is off by default, so the reset simulation still passes on release
+1.0.1. On the release 1.1 RTL it passes with and without the option. On the release 1.0.1 RTL it
+passes without the option and fails with it (``read of 18 gave 00000000, expected 00008000``).
+
+Faults
+~~~~~~
+
+The two new runs were run on scratch copies of the release 1.1 RTL with one fault each; the copies
+are not kept in the repository.
+
+=====================================================  ======================================
+Fault                                                  First failure
+=====================================================  ======================================
+Threshold ignored (``height_ok`` tied to 1)            both runs, wrong words
+``centre > peak_min``                                  peak_min run, peak_equal block 1
+Unsigned compare                                       both runs, wrong words
+Sign bit of PEAK_MIN dropped                           peak_min run, peak_negative block 0
+Picker reads the register, not the sampled copy        peak_min run, peak_write block 1
+Copy sampled at the forward row pass of tile A         peak_min run, peak_write block 1
+PEAK_MIN also reset by BIST                            peak_min_resets run, read after BIST
+PEAK_MIN without reset                                 both runs, reads after reset
+Register port also reset by ``trst_n``                 peak_min_resets run, no ``reg_ack``
+=====================================================  ======================================
+
+Not covered
+~~~~~~~~~~~
+
+* No case removes a peak with a negative threshold. About 1,000 trial pictures gave none whose four
+  highest local maxima include a negative sample, so peak_negative tests the signed compare only
+  from above.
+* The writes during traffic land thousands of cycles away from the sampling edge, so a sampling
+  event a few cycles off the start of the forward column pass of tile B would not be seen.
+* The cycle counts behind the placement of the writes during traffic were measured on the release
+  1.1 RTL with a scratch copy of the bench that reads internal signals; that copy is not kept.
+* The copy of PEAK_MIN in the transform control resets to 0, not to 0x8000. No pin shows it, since
+  every block samples before its picker runs.
+* The bench is at the sign-off's limit of twelve runs, so further cases must join an existing run.

@@ -104,7 +104,8 @@ $(MBIST_SELFTEST)/%.log: tests/cases/mbist_faults/%.pl $(MBIST_BENCH) $(SIM_RTL_
 mbist-sim-selftest: $(patsubst tests/cases/mbist_faults/%.pl,$(MBIST_SELFTEST)/%.log,$(MBIST_FAULT_CASES))
 	@$(foreach case,$(MBIST_FAULT_CASES),$(call sim_failed,$(case),$(MBIST_SELFTEST)/$(basename $(notdir $(case))).log);)
 
-# Four-state reset with vec_ready low; RESET_ARGS=+reset_cycles=N changes the 6 cycles of rst_n low
+# Four-state reset with vec_ready low; RESET_ARGS=+reset_cycles=N changes the 6 cycles of rst_n low,
+# and RESET_ARGS=+peak_min adds the PEAK_MIN read (release 1.1 on)
 RESET_BENCH = tests/reset/reset_tb.sv tests/mbist/tap_master.sv
 RESET_STITCHED = $(if $(filter placed final,$(SIM_DESIGN)),+scan_stitched)
 

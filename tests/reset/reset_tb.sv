@@ -15,6 +15,10 @@ module reset_tb;
   localparam logic [7:0] READ_ADDR [READS] = '{8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h40};
   localparam logic [31:0] READ_VALUE [READS] = '{32'h4D4B_4D45, 32'h0000_0100, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
 
+  // PEAK_MIN, read first with +peak_min, since releases before 1.1 do not have it
+  localparam logic [7:0] PEAK_MIN_ADDR = 8'h18;
+  localparam logic [31:0] PEAK_MIN_RESET = 32'h0000_8000;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         tile_valid = 1'b0;
@@ -78,6 +82,7 @@ module reset_tb;
   // In a stitched netlist scan_out is the last cell of its chain, which functional operation leaves
   // undefined, so it is checked only where the design ties it low
   bit scan_stitched = 1'b0;
+  bit check_peak_min = 1'b0;
 
   int errors = 0;
   int reported = 0;
@@ -165,6 +170,9 @@ module reset_tb;
     core_checking = 1'b1;
 
     // The first read is offered in the first cycle after the release
+    if (check_peak_min) begin
+      read_register(PEAK_MIN_ADDR, PEAK_MIN_RESET);
+    end
     for (int i = 0; i < READS; i++) begin
       read_register(READ_ADDR[i], READ_VALUE[i]);
     end
@@ -194,14 +202,15 @@ module reset_tb;
       reset_cycles = 6;
     end
     scan_stitched = $test$plusargs("scan_stitched");
+    check_peak_min = $test$plusargs("peak_min");
     fork
       core_sequence(reset_cycles);
       tap_sequence();
     join
     errors += tap.errors;
-    $display("RESET RESULT reset_cycles=%0d checked_cycles=%0d scan_out=%s errors=%0d result=%s",
-             reset_cycles, checked_cycles, scan_stitched ? "unchecked" : "checked", errors,
-             (errors == 0) ? "PASS" : "FAIL");
+    $display("RESET RESULT reset_cycles=%0d checked_cycles=%0d scan_out=%s peak_min=%s errors=%0d result=%s",
+             reset_cycles, checked_cycles, scan_stitched ? "unchecked" : "checked",
+             check_peak_min ? "checked" : "unchecked", errors, (errors == 0) ? "PASS" : "FAIL");
     if (errors != 0) begin
       $fatal(1, "four-state reset check failed");
     end
