@@ -2,7 +2,8 @@ Mikkeli-ME design review
 ========================
 
 Two reviews of the plan worked concrete cases through it before and during design work. The first
-gave DR-1 to DR-19 and the second DR-20 to DR-23. Each finding below held for the plan as first
+gave DR-1 to DR-19 and the second DR-20 to DR-23. A review of the plan of release 1.1, the peak
+threshold added by a functional ECO, gave DR-24 to DR-27. Each finding below held for the plan as first
 written and is fixed in the specification and the RTL. The last column names the bench run, check or
 flow run meant to show it, as listed in the test plan. The README says which of those runs pass today.
 
@@ -156,3 +157,46 @@ flow run meant to show it, as listed in the test plan. The README says which of 
      - The functional core is held in reset during BIST, the blocks in progress are lost, and the
        loader waits for a first beat.
      - bench run bist
+   * - DR-24
+     - serious
+     - The register port's input cone is the block's tightest. An OR per bit after the existing read
+       multiplexer costs 31 to 49 ps at SS with derates, the 0x18 decode loads the same reg_addr
+       nets, and a repair limited to new paths with no cell moved cannot win that back. A bare
+       (reg_addr == 0x18) & PEAK_MIN term also lacks the read qualifier and the reset, so a write to
+       0x18 or a core reset would put PEAK_MIN on reg_rdata.
+     - The read term is qualified as the read sample is (request, no acknowledge, read, not in
+       reset) and joins the last gate of each reg_rdata D cone by a swap in place to a cell of the
+       same depth. The 0x18 decode takes reg_addr from buffers of its own on the port nets.
+     - setup of the register-port cone at SS before and after the ECO, at placement and on the
+       extracted wires (``make eco-timing``); bench runs regs and peak_min (writes and reads of
+       0x18, unmapped neighbours), peak_min_resets and the four-state reset run with +peak_min
+       (reads in the first cycle after each reset)
+   * - DR-25
+     - moderate
+     - Offset 0x18 was documented as unmapped, and the register test wrote 0xFFFFFFFF there and
+       expected 0 back. With PEAK_MIN the read returns 0x0000FFFF and the threshold stays at -1, and
+       a read after reset returns 0x00008000, so reg_rdata differs from release 1.0.1.
+     - 0x18 leaves the unmapped list, which starts at 0x1C; PEAK_MIN joins the register table and
+       the reset reads; the register test's unmapped case moves to addresses that stay unmapped;
+       equality with release 1.0.1 is claimed for the vector stream and the older registers only.
+     - bench run regs on the RTL and the final netlist; the ten runs' vector checksums against
+       release 1.0.1's
+   * - DR-26
+     - moderate
+     - Editing rtl/ and rebuilding the start from the release's objects would make ``make final``
+       lay out the new RTL from scratch on a clean checkout, the block's configuration would judge
+       that layout instead of the ECO, and a shallow clone has no release objects to start from.
+     - rtl/, model/, tb/, constraints and flow stay at release 1.0.1, so ``make final`` builds the
+       released layout. The change is a patch in eco/ applied to a copy, and a configuration of its
+       own (mikkeli_me_eco1, with the same limits) judges the ECO layout with a frozen start at the
+       released DEF, whose checksum the ECO flow checks first.
+     - ``make final`` on a clean checkout giving the release DEF's checksum (the eco-start step);
+       the frozen check of the ECO configuration
+   * - DR-27
+     - minor
+     - ASAP7 has no flop with an enable or a synchronous reset, so each of the 32 new flops needs an
+       input gate, and the first estimate of 120 cells left these and the enable buffers out.
+     - About 160 cells before hold repair, with hold repair expected on the 16 inputs from
+       reg_wdata and on the new shift paths.
+     - the ECO's cells_added figure and hold at FF in the sign-off
+

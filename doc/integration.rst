@@ -9,7 +9,28 @@ instructions are in the interface document, and the plan behind the figures belo
 specification.
 
 ``make handoff`` builds every view into ``build/handoff/`` from the final layout and fails unless
-their checks pass.
+their checks pass. It builds release 1.1, the ECO layout; ``make handoff RELEASE=1.0.1`` builds the
+views of release 1.0.1 from its own layout.
+
+Release 1.1: peak threshold
+---------------------------
+
+Release 1.1 adds one register, PEAK_MIN at offset 0x18, to the placed and routed block of release
+1.0.1 by a functional ECO. The outline, the pins and their order, the supply straps and the place of
+every cell of release 1.0.1 are unchanged, so the chip's placement, bumps and routing to the block
+stand as they are. The ECO added its cells in free sites and rerouted only the nets that it touched.
+
+What the chip gains: low-contrast blocks (sky, fades, flat graphics) give flat correlation surfaces
+whose local maxima are noise, and their vectors could win the assignment on a few grey levels of
+error. With PEAK_MIN above that noise such blocks give zero vectors for their own candidates and
+take their neighbours' instead. How to set it: PEAK_MIN is signed, and a local maximum counts only
+if its sample is at least PEAK_MIN. The reset value 0x8000 (-32768) passes every sample, so software
+that never writes it sees the vector stream of release 1.0.1. A surface sample of a well-matched
+block reaches about 2^14 (the specification's peak picker section gives 13,934 for a shift of
+random pixels). No threshold was tuned on real pictures here: the right value depends on the
+content and is the chip software's to choose. Write it between
+frames or at any time: a block uses the value held when its forward column pass of tile B begins.
+Offset 0x18 no longer reads 0; the unmapped addresses start at 0x1C.
 
 Outline
 -------

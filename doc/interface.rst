@@ -145,10 +145,13 @@ Offset   Name        Access  Reset         BIST       Fields
 0x10     LAST_TAG    RO      0             cleared    Bits 15:0 tag of the last block whose 512
                                                       beats were all taken (bit 13 reads 1)
 0x14     SCRATCH     RW      0             kept       No function
+0x18     PEAK_MIN    RW      0x00008000    kept       Bits 15:0 peak threshold, signed; bits 31:16
+                                                      read 0 and ignore writes. From release 1.1
 =======  ==========  ======  ============  =========  ==============================================
 
-Other addresses, unaligned ones included, read 0 and ignore writes. BLOCKS counts up one cycle
-after the transfer of a block's last word (*px* = *py* = 31).
+Other addresses, unaligned ones included, read 0 and ignore writes: from 0x1C on in release 1.1,
+from 0x18 on in release 1.0.1. BLOCKS counts up one cycle after the transfer of a block's last word
+(*px* = *py* = 31).
 
 =====  =================  ========================================================================
 Bit    Name               Meaning
@@ -167,6 +170,14 @@ FLOOR is compared with max(\|Pr\|, \|Pi\|) of each cross-power bin, and a bin wh
 under FLOOR gives a zero result. A block samples FLOOR once, when its forward column pass of tile
 B begins. A write therefore applies to every block whose pass begins after the transfer edge, and
 its order against a block already in progress is free.
+
+PEAK_MIN is the least sample of the correlation surface that the peak picker offers as a peak: a
+local maximum whose sample is under PEAK_MIN is not a peak. The compare is signed, so the reset
+value 0x8000 (-32768) lets every local maximum through and the block then works as release 1.0.1
+does. A block samples PEAK_MIN at the same edge as FLOOR, and a write applies in the same way, from
+the next block whose forward column pass of tile B begins after the transfer edge. Peaks that the
+threshold removes leave their entries of the top-four list empty, and an empty entry gives a zero
+vector, as it does when a surface has fewer than four local maxima.
 
 TAP
 ---
@@ -226,8 +237,8 @@ and the run begins at the third ``clk`` edge after the level changes. The run cl
 fail flags, tests all fourteen macros with March C-, and ends 10,246 ``clk`` cycles later with done
 set. While it runs, ``tile_ready`` and ``vec_valid`` are 0, every block inside is lost, and a vector
 word that was offered and not yet taken is withdrawn. Afterwards the block drops beats until a
-first beat, as after a reset. The register port keeps working, and FLOOR and SCRATCH keep their
-values.
+first beat, as after a reset. The register port keeps working, and FLOOR, SCRATCH and PEAK_MIN
+keep their values.
 
 A rising edge of the level is ignored while a run is in progress and while the core is in reset.
 A second run therefore needs the level to go to 0 and back to 1 once the first run has ended and
@@ -244,7 +255,8 @@ rst_n falls             At the third rising ``clk`` edge after the fall (a fourt
                         From that edge ``tile_ready``, ``reg_ack`` and ``vec_valid`` are 0.
                         Transfers at that edge and the edges before it complete normally and
                         are then lost with the state they went to. Every block inside, the
-                        candidate history, FLOOR, SCRATCH, BLOCKS and LAST_TAG are cleared, a
+                        candidate history, FLOOR, SCRATCH, PEAK_MIN, BLOCKS and LAST_TAG are
+                        reset to their reset values, a
                         BIST run is aborted, and the BIST done and fail flags are cleared, so
                         MBIST_STATUS reads 0. The TAP's own state and registers are not affected
 rst_n rises             At the third rising ``clk`` edge after the rise the clk domain leaves
@@ -253,7 +265,8 @@ rst_n rises             At the third rising ``clk`` edge after the rise the clk 
                         while the reset is active waits and completes then. Beats are dropped
                         until a first beat. BIST does not start, even with MBIST_CONTROL at 1
 BIST run                For the whole run the clk domain is held in reset as by ``rst_n``,
-                        except for the register port, FLOOR, SCRATCH and the BIST controller.
+                        except for the register port, FLOOR, SCRATCH, PEAK_MIN and the BIST
+                        controller.
                         BLOCKS and LAST_TAG read 0 afterwards
 trst_n low              The TAP goes to Test-Logic-Reset at once, selects IDCODE, clears
                         SCAN_CONFIG and MBIST_CONTROL and drives ``tdo`` to 0. The clk domain
@@ -286,7 +299,12 @@ Case                                       Outcome
 Write, then read of the same register      The read returns the written value
 FLOOR write while a block is in progress   The block uses the value held when its forward
                                            column pass of tile B began, so the order is free
-Register access during a BIST run          Served as usual, FLOOR and SCRATCH writes are kept
+PEAK_MIN write while a block is in         As for FLOOR: the block uses the value held when its
+progress                                   forward column pass of tile B began, and the write
+                                           applies from the next block whose pass begins after
+                                           the transfer edge
+Register access during a BIST run          Served as usual, FLOOR, SCRATCH and PEAK_MIN writes
+                                           are kept
 Register access while the reset enters     Transfers up to the edge that starts the reset
                                            complete and their writes are then reset
 First beat in the middle of a block        The partial block is discarded and a new one starts

@@ -153,6 +153,15 @@ greater than those at (0, +1), (+1, -1), (+1, 0) and (+1, +1), in (row, column) 
 taken circularly. A flat surface therefore has no peak, and two equal neighbouring samples, as a
 half-pixel shift gives, yield one.
 
+From release 1.1 a local maximum is also a peak only if its sample is at least PEAK_MIN, a signed
+16-bit threshold in the register map. The compare runs beside the eight neighbour compares. The
+transform control samples PEAK_MIN with FLOOR, as the forward column pass of tile B begins, into a
+copy that the picker reads during the block's inverse column pass; the next block's tile-B pass
+waits for the picker, so a new sample never reaches a picker at work. At the reset value 0x8000
+every sample passes. Low-contrast tiles (sky, fades, flat graphics) give flat surfaces whose local
+maxima are noise; a threshold above that noise leaves their entries empty, so such blocks fall back
+to zero vectors and to their neighbours' candidates.
+
 The picker keeps the four maxima with the largest key
 s x 1024 + 1023 - ((dy + 14) x 29 + dx + 14), where s is the sample and (dy, dx) its
 displacement, sorted from the largest key down. This order gives the own candidates their
