@@ -1,9 +1,10 @@
 # Routing of the ECO on the released wires, and repair of the ECO's own paths
 #
-# One global route of every net gives the guides and the parasitic estimates. Hold is repaired at the
-# ECO's own endpoints only; the flow's repair is not run, since it also sizes, buffers and moves cells
-# that existed. The wires of each net that the ECO touched are destroyed and routed again; the rest
-# keep theirs. Fill goes back last.
+# One global route of every net gives the guides and the parasitic estimates, since the released
+# database keeps no guides; after that the global route runs in incremental mode around each round of
+# hold buffers. Hold is repaired at the ECO's own endpoints only; the flow's repair is not run, since
+# it also sizes, buffers and moves cells that existed. The wires of each net that the ECO touched are
+# destroyed and routed again; the rest keep theirs. Fill goes back last.
 # Settings (environment): those of eco_load.tcl, INPUT_DB, PATCH_REPORT, FILL_CELLS, OUTPUT_DB,
 # REPORT_DIR, and the routing layers of the platform's global route settings
 
@@ -24,7 +25,7 @@ eco_timing_report $report_dir/timing_global_route.rpt "ECO at global route, befo
 # followed back through new gates, at each step along the input with the least hold slack, to where
 # it enters the new logic, and a buffer goes before that pin: so a write register's buffer delays
 # only its reg_wdata input, and a scan input's only its shift path. The new buffers are legalized and
-# every net is routed again, until no end misses. Existing cells and their paths are left as they are.
+# their nets routed in incremental mode, until no end misses. Existing cells and their paths are left as they are.
 set hold_margin 10.0
 set hold_buffers 0
 set added_names [dict create]
@@ -81,13 +82,14 @@ for {set round 1} {$round <= 8} {incr round} {
   if {[dict size $entries] == 0} {
     break
   }
+  global_route -start_incremental
   foreach {name pin} $entries {
     puts $report "  before $name"
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_holdbuf -net_name eco_holdbuf_net
     incr hold_buffers
   }
   eco_legalize [eco_cells $::env(PATCH_REPORT)]
-  global_route -congestion_report_file $report_dir/congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
   estimate_parasitics -global_routing
 }
 puts $report "hold_buffers $hold_buffers"

@@ -15,7 +15,7 @@ ECO_NETLIST = $(ECO_DIR)/synth/mikkeli_me.v
 
 ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG_NAME = mikkeli_me_eco1
-SIGNOFF_LAYOUT = eco-final
+SIGNOFF_LAYOUT = eco-final eco-timing
 FINAL_DEF = $(ECO_FINAL)/mikkeli_me.def
 FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 CELL_COUNT_NETLIST = $(ECO_NETLIST)

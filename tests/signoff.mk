@@ -133,6 +133,9 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(call signoff_step,mbist-sim,-j$(SIM_JOBS) SIM_DESIGN=final mbist-sim,runs passed)
 	$(call signoff_step,reset-sim,SIM_DESIGN=final reset-sim,^RESET RESULT)
 	$(call signoff_step,scan-sim,SIM_DESIGN=final scan-sim,^SCAN RESULT)
+ifeq ($(RELEASE),1.1)
+	$(call signoff_step,eco-equiv-selftest,eco-equiv-selftest,^(PASS|FAIL) eco equivalence selftest)
+endif
 	$(call signoff_step,handoff,-k -j$(SIGNOFF_HANDOFF_JOBS) handoff,^(FAIL |PASS handoff:))
 	@echo
 	@cat $(SIGNOFF_OWN)/table
