@@ -15,12 +15,13 @@ proc eco_load {db_file} {
   set_propagated_clock [all_clocks]
 }
 
-# New and swapped cells as the patch report lists them, and the ECO's hold buffers by their prefix
-proc eco_cells {patch_report} {
+# New and swapped cells as the patch report lists them (kinds add and swap), and the ECO's hold
+# buffers by their prefix
+proc eco_cells {patch_report {kinds {add swap}}} {
   set cells {}
   set channel [open $patch_report]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(add|swap) (\S+) } $line -> kind name]} {
+    if {[regexp {^(add|swap) (\S+) } $line -> kind name] && $kind in $kinds} {
       set inst [[ord::get_db_block] findInst $name]
       if {$inst eq "NULL"} {
         error "$name of the patch report is missing"
@@ -69,7 +70,8 @@ proc eco_timing_report {file title} {
   close $channel
 }
 
-# Legalizes the given cells with every other cell locked
+# Legalizes the given cells with every other cell locked; swapped cells are not given, since they
+# keep their place
 proc eco_legalize {cells} {
   set block [ord::get_db_block]
   foreach inst $cells {

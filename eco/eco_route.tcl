@@ -26,6 +26,16 @@ eco_timing_report $report_dir/timing_global_route.rpt "ECO at global route, befo
 # it enters the new logic, and a buffer goes before that pin: so a write register's buffer delays
 # only its reg_wdata input, and a scan input's only its shift path. The new buffers are legalized and
 # their nets routed in incremental mode, until no end misses. Existing cells and their paths are left as they are.
+set fixed_place [dict create]
+set added_cells [dict create]
+foreach inst [eco_cells $::env(PATCH_REPORT) add] {
+  dict set added_cells [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $added_cells [$inst getName]]} {
+    dict set fixed_place [$inst getName] [$inst getLocation]
+  }
+}
 set hold_margin 10.0
 set hold_buffers 0
 set added_names [dict create]
@@ -88,11 +98,31 @@ for {set round 1} {$round <= 8} {incr round} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_holdbuf -net_name eco_holdbuf_net
     incr hold_buffers
   }
-  eco_legalize [eco_cells $::env(PATCH_REPORT)]
+  # the buffer insertion may push neighbours aside to place its buffer: they go back, and the
+  # legalizer finds the buffers free sites instead
+  dict for {name place} $fixed_place {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne $place} {
+      $inst setLocation {*}$place
+    }
+  }
+  eco_legalize [eco_cells $::env(PATCH_REPORT) add]
   global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
   estimate_parasitics -global_routing
 }
 puts $report "hold_buffers $hold_buffers"
+
+# The cells that existed and the swapped ones are where they were
+set moved {}
+dict for {name place} $fixed_place {
+  if {[[$block findInst $name] getLocation] ne $place} {
+    lappend moved $name
+  }
+}
+if {$moved ne ""} {
+  error "cells that existed moved: [join [lrange $moved 0 20]]"
+}
+puts $report "existing_moved 0"
 eco_timing_report $report_dir/timing_repaired.rpt "ECO at global route, after hold repair"
 set eco [eco_cells $::env(PATCH_REPORT)]
 set repair_cells {}
