@@ -227,8 +227,16 @@ ci-group-function:
 ci-group-checks:
 	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
 
+# After placement the checks of the placed design and the rest of the layout with the ECO's proof
+# go side by side, each make on one job, since the flow's own stages must run in order
 ci-group-layout:
-	$(MAKE) --no-print-directory -j1 ci-flow eco-equiv
+	$(MAKE) --no-print-directory -j1 place
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory -j1 ci-flow > $(BUILD)/ci-flow.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory -j1 eco-equiv && layout=0 || layout=$$?; \
+	  wait $$checks && flow=0 || flow=$$?; \
+	  cat $(BUILD)/ci-flow.log; \
+	  test $$flow = 0 || { echo "ci-flow failed"; exit 1; }; exit $$layout
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \
