@@ -7,8 +7,12 @@ patience = 3
 [vars]
 build = "build"
 
+# The synthesized netlist is the logical patch of the released routed netlist, which the equivalence
+# checker proves equal to the patched RTL before any layout work. A fresh synthesis of the patched RTL
+# maps the FFT engine's rotation products anew, and the sign-off's proof left 89 of their registers
+# undecided against it; that synthesis still gives the proof its hints and the cell count its netlist.
 [files]
-synth = "$build/eco1/synth/mikkeli_me.v"
+synth = "$build/eco1/patch/patched.v"
 def = "$build/eco1/final/mikkeli_me.def"
 gds = "$build/eco1/final/mikkeli_me.gds"
 
