@@ -36,11 +36,12 @@ VIEWS = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"
 
 RTL_FILES = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(RTL_FILELIST) 2>/dev/null)
 
-# A stage reruns only when the content of its inputs changes
+# A stage reruns only when the content of its inputs changes. The new stamp has a name of its own for
+# each shell, since make ci checks the same stamps from two makes at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { cat $(1); echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: all synth floorplan place cts route final picture doc-picture routed-picture doc-routed-picture check-constraints check-floorplan \
