@@ -32,6 +32,11 @@ content and is the chip software's to choose. Write it between
 frames or at any time: a block uses the value held when its forward column pass of tile B begins.
 Offset 0x18 no longer reads 0; the unmapped addresses start at 0x1C.
 
+The views of release 1.1 come from the ECO layout and passed the same checks as those of release
+1.0.1 (the release 1.1 record). Its pin table and the pins of its abstract are the same as release
+1.0.1's, byte for byte. The figures in the sections below are release 1.0.1's where they say so; the
+ECO moved setup at SS by 1.1 ps, hold at FF by 0.3 ps and the power by 0.06 mW.
+
 Outline
 -------
 

@@ -39,9 +39,16 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-21   735e671   release bars          --release, PASS        +27.5 ps    0        +7.4 ps   0          0, 0    11,884.7   release 1.0.1, --release
 12-21   4b16081   DRC seeds 1-3         drc only, PASS         \-          \-       \-        \-         \-, 0   11,884.7   DRC over further windows
 12-21   735e671   DRC seeds 1-6         drc only, PASS         \-          \-       \-        \-         \-, 0   11,884.7   DRC over further windows
+12-21   096b1e9   ECO development       sign-off, FAIL         +25.8 ps    0        +7.4 ps   0          0, 0    11,918.2   release 1.1
+12-21   faacdd5   sign-off run 8        sign-off, FAIL record  +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1
+12-21   b2d5364   sign-off run 9        sign-off, PASS         +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1
+12-21   b2d5364   release bars          --release, running     \-          \-       \-        \-         \-      11,918.2   release 1.1, --release
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
 those commits leave as it is. Sign-off run 5 is the first whole ``make signoff`` from a clean
-checkout, run 6 the release 1.0 run and run 7 the release 1.0.1 run. The release 1.0 rebuild ran
+checkout, run 6 the release 1.0 run and run 7 the release 1.0.1 run. The ECO development run is the
+sign-off of the first ECO layout on a copy of the released build (frozen and equiv failed, see the
+release 1.1 record), run 8 the first ``make signoff`` of release 1.1 from a fresh clone, and run 9
+the release 1.1 run. The release 1.0 rebuild ran
 ``make final`` alone on a fresh clone of that release, to compare its final DEF with run 7's.

@@ -12,46 +12,105 @@ full scan, memory BIST and a TAP.
 
 The picture is the routed design of releases 1.0 and 1.0.1, which share one layout: the transpose,
 spectrum, best-error and candidate macros in the north band, the four tile macros in a row in the
-south, the stream pins beside them on the south edge and the other pins on the west edge. The
-release 1.0.1 run rebuilt it from a clean checkout of its release commit, with the same final DEF
-as release 1.0, which is bit for bit the layout of sign-off run 5 (see `runs/`).
+south, the stream pins beside them on the south edge and the other pins on the west edge. Release
+1.1 is that layout with a functional ECO; every cell of it stands where it stood.
+
+![ECO of release 1.1](doc/images/eco1.png)
+
+The second picture (`make eco-picture`, from the layout of the release 1.1 run) draws only what the
+ECO added and rerouted: PEAK_MIN and the decode beside the register port on the west edge, the copy
+beside FLOOR's copy, and its sixteen buffer chains to the peak picker in the north band.
 
 ## Targets and results
 
-Figures are from the release 1.0.1 run (sign-off run 7, commit 735e671) unless the row names another
-run.
+Figures are from the release 1.1 run (sign-off run 9, commit b2d5364) unless the row
+names another run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Whole sign-off, five modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, none open, the record of run 5 matched | release run | 735e671 |
-| Release bars of the sign-off | nothing open | SIGNOFF PASS with `--release`: 29 checks passed | release run, `--release` | 735e671 |
-| Setup, every mode, slow corner | 0 ps or more | +27.5 ps (func, mbist, capture, tap), +713.8 ps (shift) | release run | 735e671 |
-| Hold, every mode, fast corner | 0 ps or more | +7.4 ps | release run | 735e671 |
-| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.07%, VSS 1.91% | release run | 735e671 |
-| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 735e671 |
-| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um | release run | 735e671 |
-| Bench runs | all pass, under 40 s | 10 of 10 | release run | 735e671 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 19 of 20 in control; the two survivors are argued in `tb/pending` and the test plan | release run, default draw | 735e671 |
-| RTL coverage | 90% of lines and branches | 97.6% lines, 95.2% branches | release run | 735e671 |
-| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 66,894 (LANES=4; the plan is corrected to about 67,000) | own cell count | 735e671 |
-| Routed utilization and outline | 53% at 1.4:1 | 52.72% in a 290.68 x 207.63 um die | own routed-area check | 735e671 |
-| Clock at the registers, slow corner | port skew at most 47 ps | mean 315 ps, skew 19.5 ps, port skew 7.6 ps | release run | 735e671 |
-| Hold buffers | about 5,000 budgeted | 812 | clock tree and global route | bf2c15d |
-| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,062 or 1,063 cells, 39 lockups, 20,223 shifts without an error on the final netlist | own scan simulation | 735e671 |
-| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 11,125 cycles; 16 of 16 runs on the final netlist, a clean one, one naming each of the 14 faulted macros, and one with a fault that only the last March reads find | own MBIST simulation | 735e671 |
-| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist, 1,877 cycles checked | own reset simulation | 735e671 |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own SLVT check | 735e671 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 735e671 |
-| DRC over further windows | no judged marker | 0 judged markers in the default draw and seeds 1 to 6, 336 of 630 windows | seven draws, `runs/2026-12-21-drc-draws.rst` | 735e671 |
-| Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | 735e671 |
-| Hand-off views | every view built and checked | every view built and its check passed; timing models of all five modes at SS and FF within 2 ps of flat timing at 4, 12 and 35 fF (worst 0.86, 0.95 and 1.26 ps); abstract against the final DEF, 0 problems | `make handoff` in the release run | 735e671 |
+| Whole sign-off of the ECO configuration, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults` | release run | b2d5364 |
+| Release bars of the sign-off | nothing open | running when this was written (all 21 checks so far PASS) | release run, `--release` | b2d5364 |
+| Frozen start: ports, pins, pin order, outline, placement of release 1.0.1 | unchanged | 5 of 5 unchanged; 269 cells added (259 by the patch, 10 hold buffers), 0 removed, 17 resized in place, 0 moved, 392 nets rerouted | release run | b2d5364 |
+| Cells added by the ECO, hold buffers included | at most 400 | 269 | release run | b2d5364 |
+| Register port's cone, setup at SS (`reg_addr` into `reg_rdata`) | 0 ps or more | +17.6 ps on the extracted wires (release 1.0.1: +36.1 ps); +16.9 ps at placement (+35.4 ps) | `make eco-timing` in the release run | b2d5364 |
+| Setup, every mode, slow corner | 0 ps or more | +26.4 ps (func, mbist, capture, tap), +713.8 ps (shift) | release run | b2d5364 |
+| Hold, every mode, fast corner | 0 ps or more | +7.1 ps | release run | b2d5364 |
+| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.07%, VSS 1.91% | release run | b2d5364 |
+| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | b2d5364 |
+| Vector stream at PEAK_MIN's reset value | equal to release 1.0.1's | the ten runs' vector checksums equal release 1.0.1's | bench of each release, test plan | b2d5364 |
+| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um, unchanged | release run | b2d5364 |
+| Bench runs | all pass, under 40 s | 12 of 12 | release run | b2d5364 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 19 of 20 in control; the same two survivors as release 1.0.1, argued in `tb/pending` and the test plan | release run, default draw | b2d5364 |
+| RTL coverage | 90% of lines and branches | 97.7% lines, 95.2% branches; no uncovered line or branch in the new logic | release run | b2d5364 |
+| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 67,498 in the synthesis of the patched RTL (66,894 in release 1.0.1's) | own cell count | b2d5364 |
+| Routed utilization and outline | 53% at 1.4:1 | 52.78% in the unchanged 290.68 x 207.63 um die | own routed-area check | b2d5364 |
+| Clock at the registers, slow corner | port skew at most 47 ps | mean 315 ps, skew 20.1 ps, port skew 7.3 ps | release run | b2d5364 |
+| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,062 to 1,079 cells (spread 1.6%), 39 lockups, 20,527 shifts without an error on the final netlist | own scan simulation | b2d5364 |
+| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 16 of 16 runs on the final netlist | own MBIST simulation | b2d5364 |
+| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist with the PEAK_MIN read, 1,877 cycles checked | own reset simulation | b2d5364 |
+| SLVT share | at most 25% of cells | 0% | own SLVT check | b2d5364 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | b2d5364 |
+| DRC over further windows | no judged marker | release 1.0.1's layout: 0 judged markers in seven draws, 336 of 630 windows; the ECO layout: the default draw only | `runs/2026-12-21-drc-draws.rst` | 735e671 |
+| Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | b2d5364 |
+| Hand-off views | every view built and checked | running when this was written; the pin table and the abstract's pins already built equal release 1.0.1's byte for byte | `make handoff` in the release run | b2d5364 |
 
 Records of the runs and the table of runs are in `runs/`. The statement of work asks for one flat
 block, so timing across levels of a hierarchy does not apply: there is one level.
 
+## Release 1.1
+
+The release commit is b2d5364. Release 1.1 adds PEAK_MIN at offset 0x18 to the placed and
+routed block of release 1.0.1 by a functional ECO (`eco/`, `runs/2026-12-21-release-1.1.rst`).
+
+What changed for the chip: a local maximum of the correlation surface is a peak only if its
+sample is at least PEAK_MIN, a signed 16-bit threshold (bits 31:16 read 0), so low-contrast blocks
+can fall back to zero vectors and their neighbours' candidates. Its reset value 0x8000 passes every
+sample: at reset the vector stream and every older register are those of release 1.0.1, and only
+the read of 0x18 differs (0x00008000, where release 1.0.1 read 0; the unmapped addresses now start
+at 0x1C). A block samples it with FLOOR. The outline, the pins and their order, the supply straps
+and every placed cell of release 1.0.1 are unchanged, so the chip's placement of the block stands;
+the interface document and the integration notes give the register and how to set it.
+
+The release run was one `make signoff` on a fresh clone of b2d5364 with an empty build
+folder, eight threads and an empty home folder (sign-off run 9). It built the released layout
+and checked its DEF against release 1.0.1's SHA-256, ran the ECO on it, the whole sign-off of
+`signoff/mikkeli_me_eco1.toml` with `frozen` judged, the own checks on the ECO's final netlist and
+layout, the bad-patch proof, and `make handoff` for the ECO layout; then
+`signoff run signoff/mikkeli_me_eco1.toml --release` on that layout. When this was written the sign-off command had passed (2,547 s) and every own check had passed, the bad-patch proof among them; the hand-off was still running, and so were the release bars beside it.
+
+The hand-off views of release 1.1 come from the ECO layout, each with the check of release 1.0.1's
+table below. Those of the release run were still being built when this was written; the pin table
+(`mikkeli_me_pins.csv`) and the PIN sections of the abstract (329 pins) were already built and equal
+release 1.0.1's byte for byte.
+
+Signed off: the whole sign-off of the ECO configuration with its frozen start (SIGNOFF PASS in every
+mode at SS, TT and FF, and with the release bars), every own check of the ECO's layout and final
+netlist (cell count, SLVT share, routed utilization, clock tree, floorplan, pin and scan targets,
+the scan shift through all 16 chains, MBIST on all 14 macros, the four-state reset run with the
+PEAK_MIN read), and the bad-patch proof. Not yet signed off when this was written: the hand-off
+views' checks and the release bars, both still running.
+
+Open:
+
+- `files.synth` of the ECO configuration is the logical patch's netlist, not a fresh synthesis of
+  the patched RTL as the plan said: against the fresh synthesis the sign-off's equiv left 89
+  registers of the FFT engine's rotation products undecided. The patched netlist is proven equal to
+  the patched RTL by the equivalence checker, and the sign-off's rtl check compares the final
+  netlist with the patched RTL.
+- The bad patch (the height test inverted) fails the equivalence proof as undecided (exit 2) after
+  about 14 minutes, not with a counter-example.
+- No bench case removes a peak with a negative threshold, and the writes of PEAK_MIN during traffic
+  land thousands of cycles from the sampling edge (test plan, release 1.1).
+- The ECO layout has had the sign-off's default DRC draw only; the six further draws ran on release
+  1.0.1's layout.
+- The open items of release 1.0.1 below stand for release 1.1 too.
+
+
 ## Release 1.0.1
 
-The release commit is 735e671. Release 1.0.1 hands over the layout of release 1.0 with timing models
+The release commit is 735e671. In this tree `make final` still builds its layout, which the ECO's
+first step checks by its checksum in every release 1.1 run; `make signoff RELEASE=1.0.1` selects its
+configuration and views, and has not been run since release 1.1 came in. Release 1.0.1 hands over the layout of release 1.0 with timing models
 built from flat timing and an abstract checked against the layout; the RTL, constraints and layout
 did not change. The release run was one `make signoff` on a fresh clone of it with an empty build
 folder and eight threads, followed by `signoff run signoff/mikkeli_me.toml --release` on that layout
@@ -110,15 +169,29 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It runs the sign-off's function checks, the simulation checks and their fault cases, the hand-off
-checks that need no layout, and the flow from synthesis through placement with the floorplan,
-constraint and equivalence checks and the sign-off's early checks on the placed design, in 11 to 20
-minutes. `make signoff` builds the GDS, runs the whole sign-off and the own checks on it, and builds
-and checks the hand-off views (`make handoff`), in about an hour and a half. `SIGNOFF_RECORD=1` writes the
-run's figures to `runs/signoff.csv`. Nothing else may run make in the same folder meanwhile: the
-thread count is part of the stage stamps, so a call with another `THREADS` starts the layout again. `make place`,
-`make cts`, `make route` and `make final` run the layout stages one by one. Each stage is redone
-only when the content of its inputs changes.
+It runs, in three groups side by side: the sign-off's function checks on the block's RTL and the
+lock, design and bench checks of the ECO configuration on the patched copy; the simulation checks
+and their fault cases, with the hand-off checks that need no layout; and the flow from synthesis to
+the released layout's GDS, with the floorplan, constraint and equivalence checks and the sign-off's
+early checks on the placed design beside the rest of the layout, and then the ECO's logical patch
+and its equivalence proof against the patched RTL.
+
+Two releases are built from this tree:
+
+- Release 1.1 (the default): `make signoff` builds the released layout (`make final`), checks its
+  DEF against release 1.0.1's checksum, runs the ECO of `eco/eco.mk` on it (`make eco`, with the
+  stages `eco-patch`, `eco-equiv`, `eco-place`, `eco-route`, `eco-final` into `build/eco1/`), runs
+  the whole sign-off of `signoff/mikkeli_me_eco1.toml`, the own checks on the ECO's final netlist
+  and layout, and `make handoff` for it.
+- Release 1.0.1: `make final` alone builds its layout, and `make signoff RELEASE=1.0.1` selects
+  `signoff/mikkeli_me.toml` and its hand-off views, as before (not run since release 1.1 came in).
+
+`SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`. Nothing else may run make in the
+same folder meanwhile: the thread count is part of the stage stamps, so a call with another
+`THREADS` starts the layout again. `make place`, `make cts`, `make route` and `make final` run the
+layout stages one by one. Each stage is redone only when the content of its inputs changes.
+`make eco-timing` writes the register port's timing before and after the ECO, and `make eco-picture`
+draws the ECO's cells and wires (`doc/images/eco1.png`).
 
 Tools needed: the `signoff` command, which is the project's sign-off; the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD with
@@ -134,8 +207,9 @@ OpenROAD-flow-scripts and its ASAP7 platform (`FLOW_HOME`), KLayout, Verilator, 
 | `tests/` | bench cases, unit benches, MBIST, reset and scan simulations, fault cases of own checks |
 | `constraints/` | SDC for the modes func, mbist, capture, shift and tap |
 | `flow/` | layout settings and hook scripts for OpenROAD-flow-scripts, hand-off views |
+| `eco/` | release 1.1: the RTL, model and bench change as a patch, and the ECO's scripts and make rules |
 | `scripts/` | own checks of the layout and of the hand-off views |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configurations of the block and of its ECO, their shared settings, locked limits |
 | `doc/` | specification, interface, integration notes, design review, test plan |
 | `runs/` | table of the runs, records of those that decided something, sign-off figures |
 | `tools/` | everything that names the team's tools, with their versions |
