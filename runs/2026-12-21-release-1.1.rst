@@ -13,8 +13,8 @@ check as not applicable.
 
 When this record was written the make call was in its hand-off: the released layout had taken 249 s,
 the ECO with its proof and timing reports 166 s, the sign-off command 2,547 s, the own checks and
-simulations about 6 minutes and the bad-patch proof 1,085 s. The release bars were running beside
-the hand-off. The own checks' table so far::
+simulations about 6 minutes and the bad-patch proof 1,085 s. The release bars ran beside the
+own checks and the hand-off and passed in 4569 s. The own checks' table so far::
 
     check                  result             time  summary
     signoff                SIGNOFF PASS      2547s  exit status 0, report build/signoff-full
@@ -196,7 +196,7 @@ Both are from signoff 1.6d:
 
 - ``make signoff``: ``SIGNOFF PASS mikkeli_me_eco1: 29 passed; not applicable: lock, antenna,
   rebuilt, levels, faults`` (the lock check had no locked files beside the clone; see above)
-- ``--release``: running when this was written; its first 21 checks had passed
+- ``--release``: ``SIGNOFF PASS mikkeli_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (4569 s)
 
 The hand-off of release 1.1 was still running when this was written.
 

@@ -42,7 +42,7 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-21   096b1e9   ECO development       sign-off, FAIL         +25.8 ps    0        +7.4 ps   0          0, 0    11,918.2   release 1.1
 12-21   faacdd5   sign-off run 8        sign-off, FAIL record  +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1
 12-21   b2d5364   sign-off run 9        sign-off, PASS         +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1
-12-21   b2d5364   release bars          --release, running     \-          \-       \-        \-         \-      11,918.2   release 1.1, --release
+12-21   b2d5364   release bars          --release, PASS        +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1, --release
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which

@@ -29,7 +29,7 @@ names another run.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Whole sign-off of the ECO configuration, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults` | release run | b2d5364 |
-| Release bars of the sign-off | nothing open | running when this was written (all 21 checks so far PASS) | release run, `--release` | b2d5364 |
+| Release bars of the sign-off | nothing open | `SIGNOFF PASS mikkeli_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` (lock passed with the locked files beside the clone) | release run, `--release` | b2d5364 |
 | Frozen start: ports, pins, pin order, outline, placement of release 1.0.1 | unchanged | 5 of 5 unchanged; 269 cells added (259 by the patch, 10 hold buffers), 0 removed, 17 resized in place, 0 moved, 392 nets rerouted | release run | b2d5364 |
 | Cells added by the ECO, hold buffers included | at most 400 | 269 | release run | b2d5364 |
 | Register port's cone, setup at SS (`reg_addr` into `reg_rdata`) | 0 ps or more | +17.6 ps on the extracted wires (release 1.0.1: +36.1 ps); +16.9 ps at placement (+35.4 ps) | `make eco-timing` in the release run | b2d5364 |
@@ -76,7 +76,7 @@ folder, eight threads and an empty home folder (sign-off run 9). It built the re
 and checked its DEF against release 1.0.1's SHA-256, ran the ECO on it, the whole sign-off of
 `signoff/mikkeli_me_eco1.toml` with `frozen` judged, the own checks on the ECO's final netlist and
 layout, the bad-patch proof, and `make handoff` for the ECO layout; then
-`signoff run signoff/mikkeli_me_eco1.toml --release` on that layout. When this was written the sign-off command had passed (2,547 s) and every own check had passed, the bad-patch proof among them; the hand-off was still running, and so were the release bars beside it.
+`signoff run signoff/mikkeli_me_eco1.toml --release` on that layout. When this was written the sign-off command had passed (2,547 s) and every own check had passed, the bad-patch proof among them; the release bars beside the hand-off then gave `SIGNOFF PASS mikkeli_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` in 4569 s; the hand-off was still running when this was written.
 
 The hand-off views of release 1.1 come from the ECO layout, each with the check of release 1.0.1's
 table below. Those of the release run were still being built when this was written; the pin table
@@ -87,8 +87,8 @@ Signed off: the whole sign-off of the ECO configuration with its frozen start (S
 mode at SS, TT and FF, and with the release bars), every own check of the ECO's layout and final
 netlist (cell count, SLVT share, routed utilization, clock tree, floorplan, pin and scan targets,
 the scan shift through all 16 chains, MBIST on all 14 macros, the four-state reset run with the
-PEAK_MIN read), and the bad-patch proof. Not yet signed off when this was written: the hand-off
-views' checks and the release bars, both still running.
+PEAK_MIN read), and the bad-patch proof. Signed off with the release bars too. Not yet judged when this was written: the
+hand-off views' checks, still running.
 
 Open:
 
