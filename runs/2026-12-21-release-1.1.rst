@@ -11,10 +11,10 @@ hand-off. Nothing else ran make in the clone. A link beside the clone gave the r
 locked files to compare with; ``make signoff``'s own sign-off ran without it and reports its lock
 check as not applicable.
 
-When this record was written the make call was in its hand-off: the released layout had taken 249 s,
-the ECO with its proof and timing reports 166 s, the sign-off command 2,547 s, the own checks and
-simulations about 6 minutes and the bad-patch proof 1,085 s. The release bars ran beside the
-own checks and the hand-off and passed in 4569 s. The own checks' table so far::
+The make call exited 0 after 8,248 s with no failed row: the released layout 249 s, the ECO with
+its proof and timing reports 166 s, the sign-off command 2,547 s, the own checks and simulations
+about 6 minutes, the bad-patch proof 1,085 s and the hand-off 3,853 s. The release bars ran beside
+the own checks and the hand-off and passed in 4,569 s. The own checks' table::
 
     check                  result             time  summary
     signoff                SIGNOFF PASS      2547s  exit status 0, report build/signoff-full
@@ -28,6 +28,7 @@ own checks and the hand-off and passed in 4569 s. The own checks' table so far::
     reset-sim              PASS                 5s  RESET RESULT reset_cycles=6 checked_cycles=1877 scan_out=unchecked peak_min=checked errors=0 result=PASS
     scan-sim               PASS                18s  SCAN RESULT chains=16 shifts=20527 errors=0 result=PASS
     eco-equiv-selftest     PASS              1085s  eco equivalence selftest: the inverted height test fails the proof
+    handoff                PASS              3853s  handoff: views in build/handoff, their checks passed
 
 The ECO
 -------
@@ -198,7 +199,12 @@ Both are from signoff 1.6d:
   rebuilt, levels, faults`` (the lock check had no locked files beside the clone; see above)
 - ``--release``: ``SIGNOFF PASS mikkeli_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (4569 s)
 
-The hand-off of release 1.1 was still running when this was written.
+Hand-off of release 1.1, each view with its check, all passing: the netlist (72,948 instances, the
+final netlist's less tap, fill and decap cells), the abstract (329 pins, 2,417,980 shapes on M1 to M9,
+0 problems; its two bad inputs fail), the timing models of func, mbist, capture, shift and tap at SS
+and FF (worst differences from flat timing 0.858, 0.953 and 1.258 ps at SS and 0.521, 0.512 and
+1.048 ps at FF, at 4, 12 and 35 fF), the standalone SDCs of the five modes, the pin order (212 south
+and 115 west ports), the scan-chain definition that the scan simulation ran on, and the TAP map.
 
 The pin table of the hand-off (``mikkeli_me_pins.csv``) is the same file as release 1.0.1's, byte for
 byte (SHA-256 ``c8100dda...``), and the PIN sections of the abstract (329 pins) are the same text.

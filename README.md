@@ -52,7 +52,7 @@ names another run.
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | b2d5364 |
 | DRC over further windows | no judged marker | release 1.0.1's layout: 0 judged markers in seven draws, 336 of 630 windows; the ECO layout: the default draw only | `runs/2026-12-21-drc-draws.rst` | 735e671 |
 | Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | b2d5364 |
-| Hand-off views | every view built and checked | running when this was written; the pin table and the abstract's pins already built equal release 1.0.1's byte for byte | `make handoff` in the release run | b2d5364 |
+| Hand-off views | every view built and checked | every view built and its check passed; timing models of all five modes at SS and FF within 2 ps of flat timing (worst 0.86, 0.95 and 1.26 ps at 4, 12 and 35 fF); abstract 0 problems; pin table and the abstract's pins equal release 1.0.1's byte for byte | `make handoff` in the release run | b2d5364 |
 
 Records of the runs and the table of runs are in `runs/`. The statement of work asks for one flat
 block, so timing across levels of a hierarchy does not apply: there is one level.
@@ -76,19 +76,20 @@ folder, eight threads and an empty home folder (sign-off run 9). It built the re
 and checked its DEF against release 1.0.1's SHA-256, ran the ECO on it, the whole sign-off of
 `signoff/mikkeli_me_eco1.toml` with `frozen` judged, the own checks on the ECO's final netlist and
 layout, the bad-patch proof, and `make handoff` for the ECO layout; then
-`signoff run signoff/mikkeli_me_eco1.toml --release` on that layout. When this was written the sign-off command had passed (2,547 s) and every own check had passed, the bad-patch proof among them; the release bars beside the hand-off then gave `SIGNOFF PASS mikkeli_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` in 4569 s; the hand-off was still running when this was written.
+`signoff run signoff/mikkeli_me_eco1.toml --release` on that layout. `make signoff` exited 0 after 8,248 s with no failed row: the sign-off command 2,547 s, every own check and the bad-patch proof passed, and the hand-off passed in 3,853 s. The release bars, beside the own checks and the hand-off, gave `SIGNOFF PASS mikkeli_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` in 4,569 s.
 
 The hand-off views of release 1.1 come from the ECO layout, each with the check of release 1.0.1's
-table below. Those of the release run were still being built when this was written; the pin table
-(`mikkeli_me_pins.csv`) and the PIN sections of the abstract (329 pins) were already built and equal
-release 1.0.1's byte for byte.
+table below, and each check passed in the release run: the netlist, the abstract (329 pins, 0
+problems, its two bad inputs failing), the timing models of all five modes at SS and FF (worst
+0.86, 0.95 and 1.26 ps from flat timing at 4, 12 and 35 fF), the standalone SDCs, the pin order, the
+scan-chain definition and the TAP map. The pin table (`mikkeli_me_pins.csv`) and the PIN sections of
+the abstract are release 1.0.1's, byte for byte.
 
 Signed off: the whole sign-off of the ECO configuration with its frozen start (SIGNOFF PASS in every
 mode at SS, TT and FF, and with the release bars), every own check of the ECO's layout and final
 netlist (cell count, SLVT share, routed utilization, clock tree, floorplan, pin and scan targets,
 the scan shift through all 16 chains, MBIST on all 14 macros, the four-state reset run with the
-PEAK_MIN read), and the bad-patch proof. Signed off with the release bars too. Not yet judged when this was written: the
-hand-off views' checks, still running.
+PEAK_MIN read), and the bad-patch proof. Signed off with the release bars too, and every hand-off view with its check.
 
 Open:
 
