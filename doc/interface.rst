@@ -169,7 +169,8 @@ Bits 0 and 2 are 0 after a BIST run.
 FLOOR is compared with max(\|Pr\|, \|Pi\|) of each cross-power bin, and a bin whose value is 0 or
 under FLOOR gives a zero result. A block samples FLOOR once, when its forward column pass of tile
 B begins. A write therefore applies to every block whose pass begins after the transfer edge, and
-its order against a block already in progress is free.
+its order against a block already in progress is free. A block whose pass begins at the transfer
+edge itself samples the value held before that edge, so the write applies from the next block.
 
 PEAK_MIN is the least sample of the correlation surface that the peak picker offers as a peak: a
 local maximum whose sample is under PEAK_MIN is not a peak. The compare is signed, so the reset

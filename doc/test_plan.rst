@@ -244,9 +244,10 @@ The reference model applies the threshold in its picker, and its setup registers
 FLOOR and PEAK_MIN that the block sampled. The threshold cases add lines to ``case.hex`` after the
 six described above: the PEAK_MIN word to write before the traffic (``FFFFFFFF`` for none), the
 number of writes during the traffic, and for each write its word, the number of words that must
-have been taken before it, and a further delay in cycles. The generator decides which block takes
-each write from the pass schedule and refuses a write that lands within 2,000 cycles of a block's
-sampling edge or of its inverse column pass.
+have been taken before it, and a further delay in cycles. A word count of 0 places the write from
+the first pass of the case's first block instead, as described under "Writes at the sampling edge".
+The generator decides which block takes each write from the pass schedule and refuses a write that
+lands within 2,000 cycles of a block's sampling edge or of its inverse column pass.
 
 Cases
 ~~~~~
@@ -280,6 +281,15 @@ peak_reset     4       Two frames of two blocks, the second with a pan of (+2, +
                        1,100 for the first segment and the reset value for the second
 peak_bist      4       The pictures of peak_reset with 1,100 in both segments. The second
                        segments of the two cases differ in both blocks
+peak_before    2       A row of two blocks with PEAK_MIN at the reset value and one write of
+                       1,100, 12,421 cycles after the read that shows block 0's first pass,
+                       one edge before the earliest sampling edge that the schedule allows.
+                       Both blocks take 1,100
+peak_at        2       The pictures of peak_before with the write 12,449 cycles after that
+                       read, on the latest sampling edge that the schedule allows. Block 0
+                       keeps the reset value and block 1 takes 1,100
+peak_after     2       As peak_at with the write one cycle later. Between the two outcomes
+                       the words of block 0 differ, and block 1 differs from the reset value
 =============  ======  ======================================================================
 
 Because a write during traffic is placed by the word count and a delay, its block depends on the
@@ -289,6 +299,42 @@ and its inverse column pass 18,402 to 18,962 cycles after it. In the peak_min ru
 took effect 10,821 cycles before block 1 sampled, and the second 4,090 cycles after block 1 sampled
 and 4,277 cycles before block 1's inverse column pass began.
 
+Writes at the sampling edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases peak_before, peak_at and peak_after place a write next to the edge at which block 0 samples
+PEAK_MIN, with the block starting from idle. Neither the specification nor the reference model gives that edge
+exactly, so the bench brackets it from STATUS and the pass schedule and takes no internal signal.
+
+Bit 0 of STATUS rises when the first pass of a block begins. From the edge that takes beat 510 of
+block 0, the bench reads STATUS back to back, one read every second edge. A read returns the value
+held before its edge 0, so if the first read that shows bit 0 has its edge 0 at *e* and the read
+before it at *e* - 2, the first pass began at *e* - 2 or *e* - 1. The run fails if the reads are
+further apart or if the first read already shows the bit.
+
+Block 0 samples when pass 4 begins, three passes of 4,096 cycles after pass 1, plus the hand-overs
+after passes 1 and 3 (the one after pass 2 costs nothing). The specification gives a hand-over as
+about 80 cycles, which we bound as follows:
+
+* At least 68 cycles: 4 to read a sample into the engine, 63 through the engine's delay lines of 16,
+  4 and 1 (three times each delay), and 1 for the write register.
+* At most 81 cycles: the four dependent hand-overs cost the same read, engine and write latency, and
+  with the normalizer's 13 cycles they fit in the 340 cycles by which a block of 24,916 cycles
+  exceeds its 24,576 cycles of passes (4 x 82 + 13 = 341).
+
+Block 0 therefore samples 12,422 to 12,449 cycles after *e*, a bracket of 28 edges. A write with
+its transfer edge before the bracket goes to block 0, and a write at its last edge or later goes to
+block 1, because a block whose pass begins at the transfer edge samples the value held before it.
+The generator places the three writes at 12,421, 12,449 and 12,450 cycles after *e*, refuses any
+delay from 12,422 to 12,448, and requires the words to match the block that the bracket gives. The
+bench requires each write's transfer to land on its planned edge.
+
+On the release 1.1 RTL the first read that shows the bit comes one edge after the first pass begins,
+and pass 4 begins 12,450 cycles after pass 1 (two hand-overs of 81 cycles). The write of peak_at
+therefore lands on the sampling edge itself, that of peak_after one edge after it, and that of
+peak_before 28 edges before it. These positions were measured with a scratch copy of the bench
+that reads internal signals, which is not kept. The bench does not depend on them.
+
 Runs
 ~~~~
 
@@ -297,14 +343,16 @@ Run                     Cases                       What it checks
 ======================  ==========================  ===============================================
 test=peak_min           peak_some, peak_all,        PEAK_MIN reads 0x00008000 after reset, and
                         peak_equal, peak_negative,  0x0000FFFF after a write of 0xFFFFFFFF. Four
-                        peak_write                  more patterns read back in bits 15:0 with 0 in
-                                                    bits 31:16, while writes to SCRATCH, 0x19 and
+                        peak_write, peak_before,    more patterns read back in bits 15:0 with 0 in
+                        peak_at, peak_after         bits 31:16, while writes to SCRATCH, 0x19 and
                                                     0x1C change nothing in it and it changes
-                                                    nothing in them. The five cases then run one
+                                                    nothing in them. The eight cases then run one
                                                     after another with every word compared and
-                                                    BLOCKS counted across them. Each write during
-                                                    traffic must take effect within 8 cycles of its
-                                                    planned edge and reads back
+                                                    BLOCKS counted across them. Each write placed
+                                                    by a word count must take effect within 8
+                                                    cycles of its planned edge, each write placed
+                                                    from the first pass exactly on it, and each
+                                                    reads back
 test=peak_min_resets    peak_reset, peak_bist,      ``rst_n`` alone in mid-traffic with PEAK_MIN at
                         peak_some                   1,100: a read of PEAK_MIN offered at the first
                                                     edge after ``rst_n`` rises returns 0x00008000,
@@ -372,16 +420,28 @@ Copy sampled at the forward row pass of tile A         peak_min run, peak_write 
 PEAK_MIN also reset by BIST                            peak_min_resets run, read after BIST
 PEAK_MIN without reset                                 both runs, reads after reset
 Register port also reset by ``trst_n``                 peak_min_resets run, no ``reg_ack``
+Copy sampled one edge after pass 4 begins              peak_min run, peak_at block 0
 =====================================================  ======================================
+
+The expected words of peak_at put in place of those of peak_before fail the peak_min run in
+peak_before block 0, and those of peak_before in place of those of peak_after fail it in peak_after
+block 0. The generator stops when peak_at is given the words of a write taken by block 0, and when a
+write is placed 12,448 cycles after the read.
 
 Not covered
 ~~~~~~~~~~~
 
 * No case removes a peak with a negative threshold. About 1,000 trial pictures gave none whose four
   highest local maxima include a negative sample, so peak_negative tests the signed compare only
-  from above.
-* The writes during traffic land thousands of cycles away from the sampling edge, so a sampling
-  event a few cycles off the start of the forward column pass of tile B would not be seen.
+  from above. About 4,000 more surfaces gave none either: textures and unrelated tiles with a
+  FLOOR that keeps 2 to 60 bins, tiles with inverted contrast, pans of 20 to 28 pixels, and tiles of
+  two or three gratings with set phases.
+* The bracket of the sampling edge is 28 edges wide. A block that sampled 1 to 28 edges before pass
+  4 begins would still give the expected words, and only peak_at shows a block that samples one
+  edge late. The specification would have to give the hand-over latency and the delay from the
+  STATUS bit to the first pass exactly for the bench to place writes one edge either side of the
+  sampling edge.
+* The writes placed by a word count land thousands of cycles away from the sampling edge.
 * The cycle counts behind the placement of the writes during traffic were measured on the release
   1.1 RTL with a scratch copy of the bench that reads internal signals; that copy is not kept.
 * The copy of PEAK_MIN in the transform control resets to 0, not to 0x8000. No pin shows it, since

@@ -32,7 +32,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  TAG_FRAME_START = 1 << 11
  TAG_LAST_COLUMN = 1 << 12
-@@ -89,6 +92,89 @@
+@@ -89,6 +92,109 @@
      return [model.fit(model.pick_peaks(model.surface(tile_a, tile_b, floor))) for _, tile_a, tile_b in blocks]
  
  
@@ -69,11 +69,31 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +Write = collections.namedtuple("Write", "word after_words delay")
 +
++# A write with no word count is placed from the first pass of block 0, which begins only once all its
++# beats are in. The bench reads STATUS back to back, so bit 0 shows the pass at the first read whose
++# edge 0 lies one or two edges after the pass began, and the delay counts from that edge. Block 0
++# samples three passes of 4,096 cycles and two dependent hand-overs later. A hand-over costs at least
++# 68 cycles (4 to read, 63 through the engine's delay lines of 16, 4 and 1, 1 to write). Four equal
++# hand-overs and the normalizer's 13 cycles fit in the 340 cycles by which a block exceeds its 24,576
++# cycles of passes, so a hand-over costs at most 81. Block 0 therefore samples 12,422 to 12,449
++# cycles after that edge, and an edge that is also the transfer edge of a write leaves the write to
++# block 1.
++PASS_CYCLES = 4096
++HANDOVER_CYCLES = (68, 81)
++FIRST_SAMPLE_CYCLES = (3 * PASS_CYCLES + 2 * HANDOVER_CYCLES[0] - 2, 3 * PASS_CYCLES + 2 * HANDOVER_CYCLES[1] - 1)
++
 +
 +def sampling_block(write):
 +    """First block of the case that samples a write issued once word after_words has been taken and
-+    delay cycles more have passed"""
-+    if write.after_words < 1:
++    delay cycles more have passed, or delay cycles after the read that shows block 0's first pass"""
++    if write.after_words == 0:
++        if write.delay < FIRST_SAMPLE_CYCLES[0]:
++            return 0
++        if write.delay >= FIRST_SAMPLE_CYCLES[1]:
++            return 1
++        raise SystemExit("a write %d cycles after the first pass is seen may meet block 0's sampling edge"
++                         % write.delay)
++    if write.after_words < 0:
 +        raise SystemExit("a write during traffic must follow a taken word")
 +    block = (write.after_words - 1) // 1024
 +    since_last_word = write.delay - (1024 - write.after_words % 1024) % 1024
@@ -122,7 +142,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def block_words(blocks, owns, store):
      """The vector words of blocks whose own candidates are known, as process_block gives them."""
      words = []
-@@ -150,6 +236,25 @@
+@@ -150,6 +256,25 @@
          return cands
  
  
@@ -148,7 +168,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def unpack(word):
      def signed9(value):
          return value - 512 if value & 256 else value
-@@ -166,33 +271,40 @@
+@@ -166,33 +291,40 @@
          raise SystemExit("case %s no longer shows %s; change its scene" % (case, what))
  
  
@@ -194,7 +214,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return [int(line, 16) for line in vector_lines]
  
  
-@@ -319,6 +431,86 @@
+@@ -319,6 +451,104 @@
              "floor", "zero vectors with FLOOR above every bin")
      require(all(any(v["error"] for v in block) for block in blocks), "floor", "errors of unmoved pictures")
  
@@ -277,6 +297,24 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    kept = write_case(outdir, "peak_bist", [first, second], peak_min=some_threshold)
 +    require(restored[:2048] == kept[:2048] and min(changed_words(restored[2048:], kept[2048:])) >= 32,
 +            "peak_reset", "changed words in both blocks after the reset")
++
++    # One write at the sampling edge of block 0 and on either side of it, as tightly as the pass
++    # schedule places that edge. The write before it goes to block 0, and the write at or after it to
++    # block 1 alone.
++    rng = np.random.default_rng(20261301)
++    blocks = motion_blocks(rng, 2, 1)
++    to_block_0 = segment_words(blocks, settings(blocks, some_threshold))
++    to_block_1 = segment_words(blocks, [(DEFAULT_FLOOR, reset), (DEFAULT_FLOOR, some_threshold)])
++    at_reset = segment_words(blocks, settings(blocks, reset))
++    require(min(changed_words(to_block_0, to_block_1)[:1] + changed_words(to_block_1, at_reset)[1:]) >= 32,
++            "peak_at", "changed words in block 0 with the write and in block 1 without it")
++    edge_writes = (("peak_before", FIRST_SAMPLE_CYCLES[0] - 1, to_block_0),
++                   ("peak_at", FIRST_SAMPLE_CYCLES[1], to_block_1),
++                   ("peak_after", FIRST_SAMPLE_CYCLES[1] + 1, to_block_1))
++    for name, delay, expected in edge_writes:
++        write = Write(some_threshold, 0, delay)
++        words = write_case(outdir, name, [blocks], peak_min=PEAK_MIN_RESET_WORD, writes=[write])
++        require(words == expected, name, "the write taken by block %d" % sampling_block(write))
 +
  
  if __name__ == "__main__":
@@ -653,7 +691,7 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
    endtask
  
    task automatic need_one_segment(input string name);
-@@ -329,6 +356,35 @@
+@@ -329,6 +356,105 @@
      end
    endtask
  
@@ -668,10 +706,80 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
 +    end
 +  endtask
 +
-+  // The case's writes during traffic, each once its word has been taken and its delay has passed
++  // Edge 0 of the first STATUS read that shows the first pass of the case's first block, and of the
++  // read before it
++  int first_pass_read = -1;
++  int idle_read = -1;
++
++  // STATUS reads back to back from the edge that takes beat 510, so that the first pass, which
++  // needs all 512 beats, begins after the first read
++  task automatic find_first_pass();
++    bit seen;
++    int started;
++    wait (source.next >= BLOCK_BEATS - 1);
++    started = cycle;
++    seen = 1'b0;
++    idle_read = -1;
++    first_pass_read = -1;
++    while (!seen) begin
++      registers.acquire();
++      for (int i = 0; i < 16; i++) begin
++        registers.add(1'b0, REG_STATUS, 32'h0);
++      end
++      registers.run(1'b0);
++      for (int i = 0; i < 16 && !seen; i++) begin
++        if (registers.slot_rdata[i][0]) begin
++          seen = 1'b1;
++          first_pass_read = registers.slot_done_cycle[i] - 1;
++        end else begin
++          idle_read = registers.slot_done_cycle[i] - 1;
++        end
++      end
++      registers.release_list();
++      if (!seen && cycle - started > 4000) begin
++        fail("STATUS bit 0 did not rise within 4000 cycles of the last beats of the first block");
++      end
++    end
++    if (idle_read < 0 || first_pass_read - idle_read != 2) begin
++      fail($sformatf("the first pass is bounded only by STATUS reads at edges %0d and %0d, not two edges apart",
++                     idle_read, first_pass_read));
++    end
++    $display("first pass of block 0 begins at edge %0d or %0d (STATUS reads at %0d and %0d)", idle_read,
++             first_pass_read - 1, idle_read, first_pass_read);
++  endtask
++
++  // A write placed from the first pass: its transfer edge is the delay after the first read that
++  // showed the pass
++  task automatic write_from_first_pass(input int i);
++    int planned;
++    if (first_pass_read < 0) begin
++      find_first_pass();
++    end
++    planned = first_pass_read + write_delay[i];
++    if (cycle > planned - 2) begin
++      fail($sformatf("PEAK_MIN write %0d planned for edge %0d, already at %0d", i, planned, cycle));
++    end
++    wait (cycle == planned - 2);
++    registers.write(REG_PEAK_MIN, write_word[i]);
++    $display("PEAK_MIN %h written at clk edge %0d, %0d cycles after the read at %0d", write_word[i],
++             registers.slot_done_cycle[0], registers.slot_done_cycle[0] - first_pass_read, first_pass_read);
++    if (registers.slot_done_cycle[0] != planned) begin
++      fail($sformatf("PEAK_MIN write %0d took effect at edge %0d, planned %0d", i, registers.slot_done_cycle[0],
++                     planned));
++    end
++  endtask
++
++  // The case's writes during traffic, each once its word has been taken and its delay has passed, or
++  // at its edge from the first pass when it names no word
 +  task automatic run_peak_min_writes();
 +    int taken_cycle;
++    first_pass_read = -1;
 +    for (int i = 0; i < case_writes; i++) begin
++      if (write_after[i] == 0) begin
++        write_from_first_pass(i);
++        registers.read_expect(REG_PEAK_MIN, peak_min_read(write_word[i]), "PEAK_MIN after a write during traffic");
++        continue;
++      end
 +      wait (sink.position >= sink.segment_first + write_after[i]);
 +      taken_cycle = cycle;
 +      wait_cycles(write_delay[i]);
@@ -689,7 +797,7 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
    task automatic read_status(output logic [31:0] status, output int done_cycle);
      registers.acquire();
      registers.add(1'b0, REG_STATUS, 32'h0);
-@@ -1010,7 +1066,7 @@
+@@ -1010,7 +1136,7 @@
      registers.read_expect(REG_SCRATCH, 32'h0, "SCRATCH after reset");
  
      // Unmapped addresses read 0 and take no write
@@ -698,14 +806,14 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
      foreach (unmapped[i]) begin
        registers.write(unmapped[i], 32'hFFFF_FFFF);
      end
-@@ -1105,6 +1161,147 @@
+@@ -1105,6 +1231,148 @@
      finish_checks(case_blocks);
    endtask
  
 +  // PEAK_MIN: register, then each threshold case streamed in turn
 +  task automatic test_peak_min();
 +    logic [31:0] patterns [0:3];
-+    string cases [0:4];
++    string cases [0:7];
 +    int blocks;
 +
 +    // Reset value, bits 31:16 read 0, and no other register shares its decode
@@ -727,7 +835,8 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
 +    end
 +    registers.write(REG_PEAK_MIN, PEAK_MIN_RESET);
 +
-+    cases = '{"peak_some", "peak_all", "peak_equal", "peak_negative", "peak_write"};
++    cases = '{"peak_some", "peak_all", "peak_equal", "peak_negative", "peak_write", "peak_before", "peak_at",
++              "peak_after"};
 +    blocks = 0;
 +    foreach (cases[i]) begin
 +      load_case(cases[i]);
@@ -846,7 +955,7 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
    initial begin : main
      string test_name;
      int seed;
-@@ -1128,8 +1325,11 @@
+@@ -1128,8 +1396,11 @@
        "reset_tap":  test_reset_tap();
        "bist":       test_bist();
        "regs":       test_regs();

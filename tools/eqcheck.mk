@@ -22,6 +22,31 @@ define prove_equivalence_with
 	  tail -5 run.log; echo "eqcheck exit status $$status"; exit $$status
 endef
 
+# A bad netlist must end in a counter-example at PORT: verdict NOT-EQUIVALENT and exit 1 in the
+# report of the proof in DIR. Any other verdict fails, no answer (exit 2) among them.
+# $(call expect_counterexample_at,DIR,PORT)
+define expect_counterexample_at
+	@$(PYTHON) tools/eqcheck_counterexample.py $(1)/report.json '$(2)' \
+	  || { tail -3 $(1)/run.log 2>/dev/null; exit 1; }
+endef
+
 comma = ,
 empty =
 space = $(empty) $(empty)
+
+# A netlist against another of the same cells, scan included, since both netlists have it. Fill,
+# decap and tap cells go, as they have no function.
+# $(call prove_netlist_equivalence,NETLIST,GOLDEN_NETLIST,DIR)
+netlist_cells_only = sed -E '/^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$/d'
+define prove_netlist_equivalence
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@echo "equivalence: $(3)/eqcheck.log"
+	@$(netlist_cells_only) $(2) > $(3)/in/golden.v
+	@$(netlist_cells_only) $(1) > $(3)/in/net.v
+	@gatesyn ref --top mikkeli_me $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(3)/in/golden.v > $(3)/ref.log 2>&1 || (tail -20 $(3)/ref.log; exit 1)
+	@sed -e "s|LIBERTY_FILES|[$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SYNTH_LIBS) $(MACRO_LIBS)))]|" \
+	  -e 's|THREADS|$(THREADS)|' -e '/^hints:/d' -e '/^constants:/d' tools/eqcheck.yaml > $(3)/job.yaml
+	@cd "$$(realpath $(3))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; echo "eqcheck exit status $$status"; exit $$status
+endef
