@@ -24,8 +24,8 @@ ECO_LOGS = $(WORK_HOME)/logs/asap7/mikkeli_me/$(ECO)
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_STAMPS = $(ECO_DIR)/stamps
 
-.PHONY: eco-tree eco-synth eco-start eco-patch eco-equiv eco-equiv-selftest eco-place eco-route eco-final eco \
-  eco-timing
+.PHONY: eco-tree eco-synth eco-start eco-patch eco-equiv eco-equiv-selftest eco-equiv-counterexample eco-place \
+  eco-route eco-final eco eco-timing
 
 # Patched copy of the sources. The copy's design.json names the copy's files; the specification and
 # the bench cases stay the project's.
@@ -97,6 +97,28 @@ eco-equiv-selftest: $(ECO_DIR)/start.ok $(ECO_NETLIST)
 	  cat $(ECO_DIR)/selftest/equivalence.log; echo "FAIL eco equivalence selftest: the inverted height test passed"; exit 1; fi
 	@tail -3 $(ECO_DIR)/selftest/equivalence.log
 	@echo "PASS eco equivalence selftest: the inverted height test fails the proof"
+
+# A bad patch that the proof must refute, with reg_rdata[15] reading bit 14 of PEAK_MIN. Its netlist
+# must differ from the patched one in one pin. Only a counter-example at that port passes, and a proof
+# that ends undecided or out of time fails the target.
+ECO_COUNTEREXAMPLE_DIR = $(ECO_DIR)/counterexample
+eco-equiv-counterexample: $(ECO_DIR)/start.ok $(ECO_NETLIST) $(ECO_PATCH_DIR)/patched.v
+	@mkdir -p $(ECO_COUNTEREXAMPLE_DIR)
+	$(call run_layout,eco/peak_min_patch.tcl,$(ECO_COUNTEREXAMPLE_DIR)/patch.log,ECO_FAULT=read_term \
+	  INPUT_DB=$(ORFS_RESULTS)/6_final.odb OUTPUT_DB=$(ECO_COUNTEREXAMPLE_DIR)/patched.odb \
+	  OUTPUT_NETLIST=$(ECO_COUNTEREXAMPLE_DIR)/patched.v REPORT=$(ECO_COUNTEREXAMPLE_DIR)/patch.rpt)
+	@status=0; diff $(ECO_PATCH_DIR)/patched.v $(ECO_COUNTEREXAMPLE_DIR)/patched.v \
+	  > $(ECO_COUNTEREXAMPLE_DIR)/netlist.diff || status=$$?; \
+	  test $$status = 1 || { echo "FAIL eco equivalence counter-example: diff of the netlists ended with $$status"; exit 1; }; \
+	  changed=$$(grep -c '^[<>]' $(ECO_COUNTEREXAMPLE_DIR)/netlist.diff); \
+	  test $$changed = 2 || { cat $(ECO_COUNTEREXAMPLE_DIR)/netlist.diff; \
+	    echo "FAIL eco equivalence counter-example: the netlists differ in $$changed lines, not in one pin"; exit 1; }
+	@cat $(ECO_COUNTEREXAMPLE_DIR)/netlist.diff
+	@if $(MAKE) --no-print-directory eco-equiv-run ECO_EQUIV_NETLIST=$(ECO_COUNTEREXAMPLE_DIR)/patched.v \
+	  ECO_EQUIV_DIR=$(ECO_COUNTEREXAMPLE_DIR)/equivalence > $(ECO_COUNTEREXAMPLE_DIR)/equivalence.log 2>&1; then \
+	  cat $(ECO_COUNTEREXAMPLE_DIR)/equivalence.log; echo "FAIL eco equivalence counter-example: the wrong read term passed the proof"; exit 1; fi
+	$(call expect_counterexample_at,$(ECO_COUNTEREXAMPLE_DIR)/equivalence,reg_rdata[15])
+	@echo "PASS eco equivalence counter-example: the wrong read term differs at reg_rdata[15]"
 
 .PHONY: eco-equiv-run
 eco-equiv-run:

@@ -8,14 +8,15 @@
 # Existing nets are found by what drives or reads them, never by their generated names. New cells
 # are left unplaced; eco/eco_place.tcl places them and hangs the flops on the clock tree.
 #
-# Settings (environment): INPUT_DB, OUTPUT_DB, OUTPUT_NETLIST, REPORT; ECO_FAULT=compare_sense
-# inverts the height test, as a bad patch that the equivalence proof must reject.
+# Settings (environment): INPUT_DB, OUTPUT_DB, OUTPUT_NETLIST, REPORT. ECO_FAULT makes a bad patch
+# that the equivalence proof must reject: compare_sense inverts the height test, and read_term feeds
+# bit 14 of PEAK_MIN into the read term of reg_rdata[15], so that the reset value reads as 0x0000.
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
-if {$fault ni {"" compare_sense}} {
+if {$fault ni {"" compare_sense read_term}} {
   error "unknown ECO_FAULT $fault"
 }
 
@@ -403,30 +404,31 @@ for {set bit 0} {$bit < 16} {incr bit} {
   set rdata [find_inst [bit_name u_regs.reg_rdata $bit {$_SDFF_PP0_}]]
   set gate [[driver_of [pin_net $rdata D]] getInst]
   set y [out $gate]
+  set term [expr {$fault eq "read_term" && $bit == 15 ? 14 : $bit}]
   switch -glob -- [master_of $gate] {
     BUF* {
       if {[fits $gate AO21x1]} {
-        swap_cell $gate AO21x1 [list A1 $sel A2 $pm($bit) B [pin_net $gate A] Y $y]
+        swap_cell $gate AO21x1 [list A1 $sel A2 $pm($term) B [pin_net $gate A] Y $y]
       } elseif {[fits $gate OAI21xp5]} {
         set inverted [invert_driver $gate]
-        swap_cell $gate OAI21xp5 [list A1 $sel_n A2 $pm_n($bit) B $inverted Y $y]
+        swap_cell $gate OAI21xp5 [list A1 $sel_n A2 $pm_n($term) B $inverted Y $y]
       } else {
         error "reg_rdata\[$bit\]: no swap fits at [$gate getName]"
       }
     }
     INV* {
       if {[fits $gate OAI21xp5]} {
-        swap_cell $gate OAI21xp5 [list A1 $sel_n A2 $pm_n($bit) B [pin_net $gate A] Y $y]
+        swap_cell $gate OAI21xp5 [list A1 $sel_n A2 $pm_n($term) B [pin_net $gate A] Y $y]
       } else {
         invert_driver $gate
         set d [new_net eco_rdata_d$bit]
         reconnect $rdata D $d
-        cell eco_rdata_term$bit OAI21xp5 [list A1 $sel_n A2 $pm_n($bit) B $y Y $d]
+        cell eco_rdata_term$bit OAI21xp5 [list A1 $sel_n A2 $pm_n($term) B $y Y $d]
       }
     }
     OAI21x* {
       swap_cell $gate OAI221xp5 [list A1 [pin_net $gate A1] A2 [pin_net $gate A2] B1 $sel_n \
-        B2 $pm_n($bit) C [pin_net $gate B] Y $y]
+        B2 $pm_n($term) C [pin_net $gate B] Y $y]
     }
     default {
       error "reg_rdata\[$bit\]: no swap for [master_of $gate]"

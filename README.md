@@ -175,7 +175,9 @@ lock, design and bench checks of the ECO configuration on the patched copy; the 
 and their fault cases, with the hand-off checks that need no layout; and the flow from synthesis to
 the released layout's GDS, with the floorplan, constraint and equivalence checks and the sign-off's
 early checks on the placed design beside the rest of the layout, and then the ECO's logical patch
-and its equivalence proof against the patched RTL.
+and its equivalence proof against the patched RTL. A bad patch follows the proof
+(`make eco-equiv-counterexample`). It reads bit 14 of PEAK_MIN into bit 15 of the read data, and the
+equivalence checker must refute it with a counter-example at `reg_rdata[15]`.
 
 Two releases are built from this tree:
 
