@@ -196,6 +196,7 @@ include tests/sims.mk
 
 # Whole sign-off with the own checks
 include tests/signoff.mk
+include tests/boundary.mk
 
 # Hand-off views for chip integration and their checks
 include flow/handoff.mk
@@ -206,6 +207,9 @@ include flow/handoff_test.mk
 # Release 1.1: the functional ECO on the released layout
 include eco/eco.mk
 
+# Release 1.2: boundary cells at the ports, a second ECO on release 1.1's layout
+include eco/eco2.mk
+
 # Function: sign-off's lock, design, bench, mutants and coverage checks on the RTL
 ci-function:
 	@mkdir -p $(BUILD)
@@ -214,27 +218,36 @@ ci-function:
 	@tail -3 $(BUILD)/signoff-function.log
 
 # The test command of the README: three groups side by side, each in order. The layout group builds
-# the released layout to GDS, since the ECO's proof starts from its routed database.
+# release 1.0.1's layout to GDS and the first ECO's, since the ECOs' proofs start from their routed
+# databases, and then the second ECO's layout for the boundary check.
 CI_CHECKS = sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest \
   check-pin-order-selftest check-handoff-netlist-selftest tap-map-sim tap-map-sim-selftest
+CI_RELEASE_1_2 = eco-final eco2-equiv eco2-equiv-selftest eco2-final check-boundary check-boundary-selftest
 .PHONY: ci-group-function ci-group-checks ci-group-layout
 ci:
 	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory -j3 ci-group-function ci-group-checks ci-group-layout
 
 ci-group-function:
-	$(MAKE) --no-print-directory -j1 ci-function eco-ci-function
+	$(MAKE) --no-print-directory -j1 ci-function eco-ci-function eco2-ci-function
 
 ci-group-checks:
 	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
 
-# After placement the checks of the placed design and the rest of the layout with the ECO's proof
-# go side by side, each make on one job, since the flow's own stages must run in order
+# After placement the checks of the placed design go beside the rest of the layout. Once the first
+# ECO's proof has passed, its bad patch goes beside the second ECO, each make on one job, since the
+# flow's own stages must run in order.
 ci-group-layout:
 	$(MAKE) --no-print-directory -j1 place
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory -j1 ci-flow > $(BUILD)/ci-flow.log 2>&1 & checks=$$!; \
 	  $(MAKE) --no-print-directory -j1 eco-equiv && layout=0 || layout=$$?; \
+	  if [ $$layout = 0 ]; then \
+	    $(MAKE) --no-print-directory -j1 eco-equiv-counterexample > $(BUILD)/ci-counterexample.log 2>&1 & bad=$$!; \
+	    $(MAKE) --no-print-directory -j1 $(CI_RELEASE_1_2) || layout=$$?; \
+	    wait $$bad || { tail -20 $(BUILD)/ci-counterexample.log; echo "eco-equiv-counterexample failed"; layout=1; }; \
+	    tail -4 $(BUILD)/ci-counterexample.log; \
+	  fi; \
 	  wait $$checks && flow=0 || flow=$$?; \
 	  cat $(BUILD)/ci-flow.log; \
 	  test $$flow = 0 || { echo "ci-flow failed"; exit 1; }; exit $$layout

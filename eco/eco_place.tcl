@@ -109,7 +109,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   }
   foreach name [list eco_ps_far_q$bit eco_lt$bit eco_eq$bit] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    if {$inst eq "NULL" || ![info exists is_new($name)]} {
       continue
     }
     $inst setLocation {*}[$centre_reg getLocation]
@@ -122,6 +122,32 @@ set core [$block getCoreArea]
 proc clamp {value low high} {
   return [expr {min(max($value, $low), $high)}]
 }
+
+# Cells that the patch anchors at a port's pin start there, inside the core. Neighbouring pins lie
+# closer than a cell is wide, so their cells start staggered over six rows or columns inward, and
+# the legalizer then finds each a site near its pin.
+set channel [open $::env(PATCH_REPORT)]
+set anchor_count 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^anchor (\S+) (-?\d+) (-?\d+)$} $line -> name x y]} {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set step [expr {$anchor_count % 6}]
+    incr anchor_count
+    set x [expr {$x - [$master getWidth] / 2}]
+    set y [expr {$y - [$master getHeight] / 2}]
+    if {$y < [$core yMin]} {
+      set y [expr {[$core yMin] + $step * [$master getHeight]}]
+    } elseif {$x < [$core xMin]} {
+      set x [expr {[$core xMin] + $step * [$master getWidth]}]
+    }
+    $inst setLocation [clamp $x [$core xMin] [expr {[$core xMax] - [$master getWidth]}]] \
+      [clamp $y [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
+    $inst setPlacementStatus PLACED
+    dict set anchored $name 1
+  }
+}
+close $channel
 for {set pass 0} {$pass < 40} {incr pass} {
   set places {}
   foreach inst $new_cells {

@@ -10,6 +10,9 @@
 
 source [file join [file dirname [file normalize [info script]]] eco_load.tcl]
 eco_load $::env(INPUT_DB)
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set report [open $report_dir/route.rpt w]
@@ -43,8 +46,11 @@ foreach inst [eco_cells $::env(PATCH_REPORT)] {
   dict set added_names [string map {\\ {}} [$inst getName]] [string match eco_* [$inst getName]]
 }
 
+if {![info exists ::eco_hold_from]} {
+  set ::eco_hold_from {}
+}
 proc hold_slack {args} {
-  set paths [find_timing_paths -path_delay min -corner fast {*}$args]
+  set paths [find_timing_paths -path_delay min -corner fast {*}$::eco_hold_from {*}$args]
   if {[llength $paths] == 0} {
     return 1e9
   }
@@ -111,6 +117,11 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -global_routing
 }
 puts $report "hold_buffers $hold_buffers"
+
+# Setup repair where the configuration gives one: cells changed in place, listed in the report
+if {[info procs eco_setup_repair] ne ""} {
+  eco_setup_repair $report
+}
 
 # The cells that existed and the swapped ones are where they were
 set moved {}
