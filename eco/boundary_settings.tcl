@@ -1,6 +1,9 @@
 # Routing settings of the boundary-cell ECO, sourced by eco/eco_route.tcl
 # Settings (environment): REPAIR_PORTS (ports whose paths get setup repair), SETUP_TARGET (ps)
 
+# Hold buffers of this ECO, apart from the first ECO's
+set ::eco_hold_prefix eco2_holdbuf
+
 # Input ports whose first cell is a pin cell of this ECO
 proc boundary_inputs {} {
   set ports {}

@@ -168,7 +168,7 @@ ECO2_PICTURE = $(ECO2_DIR)/images/eco2.png
 $(ECO2_PICTURE): $(ECO2_FINAL)/mikkeli_me.def eco/eco_picture.tcl flow/shrink_png.py
 	@mkdir -p $(@D)
 	$(call run_openroad,eco/eco_picture.tcl,$(@D)/picture.log,$(VIEWS) DEF_FILE=$(ECO2_FINAL)/mikkeli_me.def \
-	  PATCH_REPORT=$(ECO2_PATCH_DIR)/patch.rpt IMAGE=$(@D)/eco2_full.png)
+	  PATCH_REPORT=$(ECO2_PATCH_DIR)/patch.rpt ROUTE_REPORT=$(ECO2_ROUTE_DIR)/route.rpt IMAGE=$(@D)/eco2_full.png)
 	python3 flow/shrink_png.py --factor 2 $(@D)/eco2_full.png $@
 
 .PHONY: eco2-picture

@@ -16,7 +16,10 @@ proc eco_load {db_file} {
 }
 
 # New and swapped cells as the patch report lists them (kinds add and swap), and the ECO's hold
-# buffers by their prefix
+# buffers by their prefix, which each ECO sets for its own
+if {![info exists ::eco_hold_prefix]} {
+  set ::eco_hold_prefix eco_holdbuf
+}
 proc eco_cells {patch_report {kinds {add swap}}} {
   set cells {}
   set channel [open $patch_report]
@@ -31,7 +34,7 @@ proc eco_cells {patch_report {kinds {add swap}}} {
   }
   close $channel
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match eco_holdbuf* [$inst getName]]} {
+    if {[string match ${::eco_hold_prefix}* [$inst getName]]} {
       lappend cells $inst
     }
   }

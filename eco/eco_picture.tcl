@@ -1,6 +1,6 @@
 # Picture of the ECO: the die with its SRAMs, the new, swapped and hold cells of the ECO and the wires
 # that it routed; the cells and wires that it left as they were are not drawn
-# Settings (environment): TECH_LEF, CELL_LEFS, MACRO_LEFS, DEF_FILE, PATCH_REPORT, IMAGE
+# Settings (environment): TECH_LEF, CELL_LEFS, MACRO_LEFS, DEF_FILE, PATCH_REPORT, IMAGE; ROUTE_REPORT
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -17,9 +17,20 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-foreach inst [$block getInsts] {
-  if {[string match eco_holdbuf* [$inst getName]]} {
-    dict set eco [$inst getName] 1
+# Hold buffers: those the route report lists, or else every one by its prefix
+if {[info exists ::env(ROUTE_REPORT)]} {
+  set channel [open $::env(ROUTE_REPORT)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^hold (\S+) } $line -> name]} {
+      dict set eco $name 1
+    }
+  }
+  close $channel
+} else {
+  foreach inst [$block getInsts] {
+    if {[string match eco_holdbuf* [$inst getName]]} {
+      dict set eco [$inst getName] 1
+    }
   }
 }
 

@@ -101,7 +101,8 @@ for {set round 1} {$round <= 8} {incr round} {
   global_route -start_incremental
   foreach {name pin} $entries {
     puts $report "  before $name"
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_holdbuf -net_name eco_holdbuf_net
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name $::eco_hold_prefix \
+      -net_name ${::eco_hold_prefix}_net
     incr hold_buffers
   }
   # the buffer insertion may push neighbours aside to place its buffer: they go back, and the
@@ -155,7 +156,7 @@ foreach {name net} $reroute {
   }
 }
 foreach inst $eco {
-  if {[string match eco_holdbuf* [$inst getName]]} {
+  if {[string match ${::eco_hold_prefix}* [$inst getName]]} {
     puts $report "hold [$inst getName] [[$inst getMaster] getName]"
   }
 }
