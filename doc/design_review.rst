@@ -3,7 +3,8 @@ Mikkeli-ME design review
 
 Two reviews of the plan worked concrete cases through it before and during design work. The first
 gave DR-1 to DR-19 and the second DR-20 to DR-23. A review of the plan of release 1.1, the peak
-threshold added by a functional ECO, gave DR-24 to DR-27. Each finding below held for the plan as first
+threshold added by a functional ECO, gave DR-24 to DR-27, and a review of the plan of release 1.2, the
+boundary cells at the ports, gave DR-28 and DR-29. Each finding below held for the plan as first
 written and is fixed in the specification and the RTL. The last column names the bench run, check or
 flow run meant to show it, as listed in the test plan. The README says which of those runs pass today.
 
@@ -199,4 +200,25 @@ flow run meant to show it, as listed in the test plan. The README says which of 
      - About 160 cells before hold repair, with hold repair expected on the 16 inputs from
        reg_wdata and on the new shift paths.
      - the ECO's cells_added figure and hold at FF in the sign-off
-
+   * - DR-28
+     - serious
+     - Every reg_addr net already reaches two cells in release 1.1 (the flow's port buffer and the
+       0x18 decode's own buffer), so no gate of the register-port cone stands alone on its port net
+       and the rule's exception for register inputs allowed nothing. A buffer in series costs about
+       20 ps at SS with derate against +17.6 ps, and the plan listed hold repair only, so nothing in
+       the flow could win the slack back.
+     - Each reg_addr bit gets a pin cell, in series or taking over the old port buffer's wire and
+       loads, chosen from timing after placement and sized for its wire. The cone's cells may be
+       changed in place by a script that names them by query. The 0x18 decode keeps its own buffer.
+     - setup of the register-port cone at SS at placement and on the extracted final layout, before
+       and after the ECO (``make eco2-timing``, the release 1.2 record)
+   * - DR-29
+     - minor
+     - The plan put the 315 ps insertion delay inside the 425 and 470 ps output budgets, which reads
+       the budgets as the block's share and makes the streams look tighter than the register port.
+     - The budgets count from the mean clock arrival, so the block keeps 488 ps (streams) and 443 ps
+       (register port) after uncertainty, and the register port is the tighter. reg_rdata and
+       reg_ack are timed with their pin cells at 4 and 50 fF before routing, and the integration
+       notes give the load up to which each output budget holds.
+     - port-path slack per interface at SS and FF (``make eco2-timing``) and the models' output
+       tables at 4 and 50 fF, in the release 1.2 record

@@ -9,8 +9,25 @@ instructions are in the interface document, and the plan behind the figures belo
 specification.
 
 ``make handoff`` builds every view into ``build/handoff/`` from the final layout and fails unless
-their checks pass. It builds release 1.1, the ECO layout; ``make handoff RELEASE=1.0.1`` builds the
-views of release 1.0.1 from its own layout.
+their checks pass. It builds release 1.2, the layout of the second ECO; ``make handoff RELEASE=1.1``
+and ``make handoff RELEASE=1.0.1`` build the views of the earlier releases from their own layouts.
+
+Release 1.2: boundary cells
+---------------------------
+
+Release 1.2 puts a boundary cell at every signal port of the placed and routed block of release 1.1
+by a second ECO, with no change of function. Each input net inside the block now reaches one cell
+within 10 um of its pin, and each output is driven by a cell of its own within 10 um of its pin,
+whose transition stays under 150 ps at SS into 50 fF. The rule is stated in the specification's
+floorplan section. The outline, the pins and their order, the supply straps and the place of every
+cell of release 1.1 are unchanged. The ECO added its cells in free sites at the pins, removed 21
+port buffers whose wire and loads, or place in an output path, a pin cell took over, and rerouted
+only the nets that it touched.
+
+What the chip gains: the models no longer hide a long wire behind an output pin or an input net
+that grows with the chip's driver. An output now holds its transition at the 50 fF end of the
+tables, and every input presents one cell's pin and a short wire. The chip no longer needs to buffer
+the block's outputs next to their pins, which the notes of release 1.1 asked for.
 
 Release 1.1: peak threshold
 ---------------------------
@@ -225,14 +242,14 @@ Every table entry is flat timing of the routed block with its extracted wires at
 by ``flow/model_timing.tcl`` in one session for each mode, corner and output load, and written into
 Liberty by ``flow/model_liberty.py``.
 
-===========================  ==================================  ==========================================
-Arcs                         First index                         Second index
-===========================  ==================================  ==========================================
+===========================  ===================================  ==========================================
+Arcs                         First index                          Second index
+===========================  ===================================  ==========================================
 Clock-to-output and output   Transition at the clock pin: 5, 20,  Output load: 1, 3, 10, 25, 50 fF
 transition                   50, 100, 150 ps
 Setup, hold, recovery and    Transition at the clock pin: 5, 20,  Transition at the data pin: 5, 12, 20, 35,
 removal                      50, 100, 150 ps                      50, 80, 115, 150 ps
-===========================  ==================================  ==========================================
+===========================  ===================================  ==========================================
 
 The loads are measured with 20 ps at every input, and both transitions are swept at 3 fF, one at a
 time. An entry off those lines is the sum of the two changes. This works because the clock
@@ -243,10 +260,10 @@ that of its net inside the block, wire and pins. An output pin has none, because
 block is part of the tables, so the table's load is the chip's load alone. Outputs carry a
 ``max_capacitance`` of 50 fF and inputs a ``max_transition`` of 150 ps, the ends of the tables.
 
-Some outputs reach their pin over a long wire from a small buffer, so their transition grows quickly
-with load. ``scan_out[15]`` runs about 240 um from a BUFx3 to its pin on the west edge, and at SS it
-has a rising transition of 182 ps at 3 fF and 642 ps at 50 fF. The port budgets assume 4 fF, and a chip that loads an output much more should buffer it
-next to the pin.
+Every output is driven by a boundary cell at its pin (release 1.2), so its transition stays under
+150 ps at SS up to the 50 fF end of the tables. In release 1.1 some outputs reached their pin over a
+long wire from a small buffer, ``scan_out[15]`` about 240 um from a BUFx3 with a rising transition
+of 642 ps at 50 fF at SS.
 
 Each of the five modes has its models. The case analysis of the mode is built into the arcs, so
 ``scan_en`` is 1 in the shift models and 0 in the others, and a port that the mode holds constant has

@@ -377,6 +377,16 @@ above it. The loader and the tile pins are at its west side, with the window and
 and the assignment lanes to the east. The south edge carries 212 pins (146 tile pins west of the
 row, 66 vector pins east of it) and the west edge 115, below the band.
 
+From release 1.2 every signal port but ``clk`` and ``tck`` has a boundary cell at its pin, so
+that the block's models do not depend on the chip's driver or load beyond the pin. An input's net
+inside the block reaches exactly one cell, whose input pin lies within 10 um of the port's pin
+(Manhattan, pin centre to pin centre). An output's net is driven by exactly one cell that drives
+nothing else, with its output pin within 10 um of the port's pin and an output transition of at most
+150 ps at SS into 50 fF, the largest load of the models and the block's own limit on input
+transition, so that one such block can drive another across the whole table. ``clk`` and ``tck``
+keep the roots of their trees, 1.2 um and 71.3 um from their pins. The rule covers 209 inputs and
+116 outputs, and ``make check-boundary`` holds the final layout to it.
+
 Pairs face each other across their pin channel, which carries a soft blockage. The north band is
 flipped so that the macros' clock, address and control pins face the logic. The write and address
 registers of each macro sit at its pin edge, and the SRAM clock pins hang on the register tree
