@@ -290,6 +290,13 @@ peak_at        2       The pictures of peak_before with the write 12,449 cycles 
                        keeps the reset value and block 1 takes 1,100
 peak_after     2       As peak_at with the write one cycle later. Between the two outcomes
                        the words of block 0 differ, and block 1 differs from the reset value
+peak_hollow    1       FLOOR 88 and PEAK_MIN 0xFFFFFFF0 (-16) on the pictures described under
+                       "Negative peaks". At the reset value the list holds 15, -9 and -22,
+                       and the threshold removes -22 alone. The generator requires every
+                       removed peak to be negative and below the threshold, a negative and a
+                       positive peak to stay, and the words to differ from those at the reset
+                       value (225 words) and from those with the threshold read as 65,520 or
+                       as 16 (1,024 words each)
 =============  ======  ======================================================================
 
 Because a write during traffic is placed by the word count and a delay, its block depends on the
@@ -298,6 +305,48 @@ column pass of tile B began 9,192 to 10,312 cycles after a block's last word in 
 and its inverse column pass 18,402 to 18,962 cycles after it. In the peak_min run the first write
 took effect 10,821 cycles before block 1 sampled, and the second 4,090 cycles after block 1 sampled
 and 4,277 cycles before block 1's inverse column pass began.
+
+Negative peaks
+~~~~~~~~~~~~~~
+
+A negative threshold only matters for a block whose list holds a local maximum below zero, and
+ordinary pictures almost never give one. The nine bins at and next to zero frequency carry each
+tile's mean brightness through the window, so they have the same phase in both tiles. When they
+pass FLOOR they add 4 (1 + 2 cos(2 pi x/64)) (1 + 2 cos(2 pi y/64)) to the surface, a bump of 36 at
+zero that is still about 8 at the corners of the search range. Every other pair of bins adds a
+ripple around it, and a local maximum sits on a crest of that ripple, so it is rarely below zero.
+Searches over about 5,000 surfaces from textures, unrelated tiles, inverted contrast, large pans
+and gratings found no negative sample among the four highest local maxima. The only negative
+maxima seen came from smooth surfaces of a few bins, where rounding leaves flat runs of equal
+samples, and those are not maxima of the exact surface.
+
+To get a negative peak we reverse the low frequencies instead. Tile A of peak_hollow is bright
+along its border and dark in its middle, 255 max(u(x), u(y))^4 with u(t) = (1 + cos(2 pi (t + 1)/64))/2,
+and tile B is the reverse, 255 min(v(x), w(y))^2 with v(t) = (1 - cos(2 pi (t - 1)/64))/2 and
+w(t) = (1 - cos(2 pi (t + 2)/64))/2. Near zero frequency the two tiles' content has opposite signs,
+and in most bins it outweighs the window's share of the mean brightness. FLOOR 88 keeps 91 bins, all
+within 5 of zero frequency, and 50 of them have a phase beyond 90 degrees. The surface is then a
+hollow, -13 at zero and between -67 and 78 over the search range, with three local maxima in it.
+
+=========  ============  =====  ======================================
+Sample     Displacement  Exact  At PEAK_MIN -16
+=========  ============  =====  ======================================
+15         (1, -3)       15.3   kept
+-9         (0, 7)        -8.6   kept
+-22        (-6, 2)       -22.5  removed
+=========  ============  =====  ======================================
+
+Displacements are (dy, dx). For the exact values we took the kept bins of the model's spectra at
+unit magnitude and transformed them in double precision. The three maxima are therefore maxima of
+the exact surface and not of its rounding. The sample
+of -22 exceeds its highest neighbour (-23) by one, and the exact surface gives -22.7 one column to
+its right. The bins kept change between FLOOR 86 and 88, so the case holds for FLOOR 87 and 88 only.
+
+A picker that compares both numbers unsigned would keep -9 alone, because 0xFFF7 is at least
+0xFFF0 and 15 is not. The threshold read as 65,520, as 16 or with its sign bit dropped (0x7FF0)
+keeps nothing. Every misreading therefore changes the words. The peak_min run writes FLOOR
+0x00000058 for peak_hollow, so the case runs last there, after the cases that take FLOOR at its
+reset value.
 
 Writes at the sampling edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,9 +393,9 @@ Run                     Cases                       What it checks
 test=peak_min           peak_some, peak_all,        PEAK_MIN reads 0x00008000 after reset, and
                         peak_equal, peak_negative,  0x0000FFFF after a write of 0xFFFFFFFF. Four
                         peak_write, peak_before,    more patterns read back in bits 15:0 with 0 in
-                        peak_at, peak_after         bits 31:16, while writes to SCRATCH, 0x19 and
-                                                    0x1C change nothing in it and it changes
-                                                    nothing in them. The eight cases then run one
+                        peak_at, peak_after,        bits 31:16, while writes to SCRATCH, 0x19 and
+                        peak_hollow                 0x1C change nothing in it and it changes
+                                                    nothing in them. The nine cases then run one
                                                     after another with every word compared and
                                                     BLOCKS counted across them. Each write placed
                                                     by a word count must take effect within 8
@@ -423,6 +472,9 @@ Register port also reset by ``trst_n``                 peak_min_resets run, no `
 Copy sampled one edge after pass 4 begins              peak_min run, peak_at block 0
 =====================================================  ======================================
 
+With peak_hollow as the only case of the peak_min run, the unsigned compare and the dropped sign
+bit each fail it at word 0 of its block. In the full run both faults fail an earlier case first.
+
 The expected words of peak_at put in place of those of peak_before fail the peak_min run in
 peak_before block 0, and those of peak_before in place of those of peak_after fail it in peak_after
 block 0. The generator stops when peak_at is given the words of a write taken by block 0, and when a
@@ -431,11 +483,12 @@ write is placed 12,448 cycles after the read.
 Not covered
 ~~~~~~~~~~~
 
-* No case removes a peak with a negative threshold. About 1,000 trial pictures gave none whose four
-  highest local maxima include a negative sample, so peak_negative tests the signed compare only
-  from above. About 4,000 more surfaces gave none either: textures and unrelated tiles with a
-  FLOOR that keeps 2 to 60 bins, tiles with inverted contrast, pans of 20 to 28 pixels, and tiles of
-  two or three gratings with set phases.
+* Only peak_hollow removes a peak with a negative threshold, and it is one block of made-up
+  pictures with a FLOOR chosen for it. Its negative maxima are shallow (see "Negative peaks"), so a
+  change anywhere in the arithmetic before the picker would probably move them. The generator then
+  stops, and the pictures or FLOOR must be chosen again.
+* No case writes a negative threshold during traffic or through a reset, and no case has a
+  negative peak in more than one block.
 * The bracket of the sampling edge is 28 edges wide. A block that sampled 1 to 28 edges before pass
   4 begins would still give the expected words, and only peak_at shows a block that samples one
   edge late. The specification would have to give the hand-over latency and the delay from the

@@ -142,7 +142,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def block_words(blocks, owns, store):
      """The vector words of blocks whose own candidates are known, as process_block gives them."""
      words = []
-@@ -150,6 +256,25 @@
+@@ -150,6 +256,39 @@
          return cands
  
  
@@ -159,6 +159,20 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return frame_blocks(prev, cur, columns, rows)
 +
 +
++# Tiles for a surface with negative local maxima. A is bright along its border and B in its middle,
++# so the two tiles' low frequencies have opposite signs and the surface is a hollow around zero.
++
++def hollow_tiles():
++    y, x = np.mgrid[0:64, 0:64]
++
++    def wave(position, centre):
++        return np.cos(2 * np.pi * (position - centre) / 64)
++
++    border = np.maximum(1 + wave(x, -1), 1 + wave(y, -1)) / 2
++    middle = np.minimum(1 - wave(x, 1), 1 - wave(y, -2)) / 2
++    return np.rint(255 * border ** 4).astype(np.int64), np.rint(255 * middle ** 2).astype(np.int64)
++
++
 +def changed_words(words, other):
 +    """Words that differ, block by block"""
 +    return [sum(a != b for a, b in zip(words[first:first + 1024], other[first:first + 1024]))
@@ -168,7 +182,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def unpack(word):
      def signed9(value):
          return value - 512 if value & 256 else value
-@@ -166,33 +291,40 @@
+@@ -166,33 +305,40 @@
          raise SystemExit("case %s no longer shows %s; change its scene" % (case, what))
  
  
@@ -214,7 +228,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return [int(line, 16) for line in vector_lines]
  
  
-@@ -319,6 +451,104 @@
+@@ -319,6 +465,131 @@
              "floor", "zero vectors with FLOOR above every bin")
      require(all(any(v["error"] for v in block) for block in blocks), "floor", "errors of unmoved pictures")
  
@@ -315,6 +329,33 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        write = Write(some_threshold, 0, delay)
 +        words = write_case(outdir, name, [blocks], peak_min=PEAK_MIN_RESET_WORD, writes=[write])
 +        require(words == expected, name, "the write taken by block %d" % sampling_block(write))
++
++    # A negative threshold that removes a negative peak. FLOOR 88 keeps 91 bins, and the hollow then
++    # holds three local maxima (15, -9 and -22), of which -16 removes the lowest. The case runs last in
++    # the peak_min run, because it writes FLOOR and the cases before it take FLOOR at its reset value.
++    hollow_floor = 88
++    hollow_threshold = -16
++    hollow_word = hollow_threshold & 0xFFFFFFFF
++    block = (TAG_FRAME_START | TAG_LAST_COLUMN,) + hollow_tiles()
++
++    def listed(peak_min):
++        return [(p["value"], p["x"], p["y"]) for p in block_peaks(block, hollow_floor, peak_min)]
++
++    kept = [value for value, _, _ in listed(hollow_threshold)]
++    removed = [value for value, x, y in listed(reset) if (value, x, y) not in listed(hollow_threshold)]
++    print("peak_hollow   block 0 peaks %s, %s with PEAK_MIN %d"
++          % ([value for value, _, _ in listed(reset)], kept, hollow_threshold))
++    words = write_case(outdir, "peak_hollow", [[block]], floor=hollow_floor, write_floor=True,
++                       peak_min=hollow_word)
++    require(removed and all(value < hollow_threshold < 0 for value in removed), "peak_hollow",
++            "negative peaks removed below a negative threshold")
++    require(any(hollow_threshold <= value < 0 for value in kept) and any(value >= 0 for value in kept),
++            "peak_hollow", "a negative and a positive peak kept")
++    at_reset = segment_words([block], [(hollow_floor, reset)])
++    require(changed_words(words, at_reset)[0] >= 32, "peak_hollow", "changed words")
++    for wrong in (hollow_word & 0xFFFF, -hollow_threshold):
++        require(changed_words(words, segment_words([block], [(hollow_floor, wrong)]))[0] >= 32,
++                "peak_hollow", "changed words with the threshold read as %d" % wrong)
 +
  
  if __name__ == "__main__":
@@ -806,14 +847,14 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
      foreach (unmapped[i]) begin
        registers.write(unmapped[i], 32'hFFFF_FFFF);
      end
-@@ -1105,6 +1231,148 @@
+@@ -1105,6 +1231,149 @@
      finish_checks(case_blocks);
    endtask
  
 +  // PEAK_MIN: register, then each threshold case streamed in turn
 +  task automatic test_peak_min();
 +    logic [31:0] patterns [0:3];
-+    string cases [0:7];
++    string cases [0:8];
 +    int blocks;
 +
 +    // Reset value, bits 31:16 read 0, and no other register shares its decode
@@ -835,8 +876,9 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
 +    end
 +    registers.write(REG_PEAK_MIN, PEAK_MIN_RESET);
 +
++    // peak_hollow writes FLOOR, which the other cases take at its reset value, so it runs last
 +    cases = '{"peak_some", "peak_all", "peak_equal", "peak_negative", "peak_write", "peak_before", "peak_at",
-+              "peak_after"};
++              "peak_after", "peak_hollow"};
 +    blocks = 0;
 +    foreach (cases[i]) begin
 +      load_case(cases[i]);
@@ -955,7 +997,7 @@ diff -ruN a/tb/mikkeli_me_tb.sv b/tb/mikkeli_me_tb.sv
    initial begin : main
      string test_name;
      int seed;
-@@ -1128,8 +1396,11 @@
+@@ -1128,8 +1397,11 @@
        "reset_tap":  test_reset_tap();
        "bist":       test_bist();
        "regs":       test_regs();
