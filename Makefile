@@ -203,6 +203,8 @@ include flow/handoff.mk
 include flow/handoff_timing.mk
 include flow/handoff_abstract.mk
 include flow/handoff_test.mk
+include flow/handoff_compare.mk
+include flow/output_load.mk
 
 # Release 1.1: the functional ECO on the released layout
 include eco/eco.mk

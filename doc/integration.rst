@@ -441,3 +441,49 @@ The GDS holds each SRAM as an empty cell named after its master, fakeram_256x128
 fakeram7_64x256 (one) and fakeram_256x64 (one). The chip merges the macro layouts into these cells.
 The hand-off README lists every instance with the lower-left corner of its placed outline and its
 orientation, as in DEF.
+
+Comparing releases
+------------------
+
+Two scripts give the figures that the chip needs when a new release replaces an old one. Both read
+views as they are and never start the layout.
+
+``make compare-models OLD_HANDOFF=DIR NEW_HANDOFF=DIR`` compares the late timing models of two
+hand-off folders (``NEW_HANDOFF`` defaults to ``build/handoff``, and ``OLD_RELEASE`` and
+``NEW_RELEASE`` name the columns). Each interface is read from the mode that times it: streams and
+the register port from func, scan from shift and the TAP from tap, at SS and FF. For the inputs we
+give the largest capacitance of any pin. For the outputs we give the largest clock-to-output delay
+and the largest output transition of any pin, over rise and fall, at 4 fF and at 50 fF. The tables
+are read bilinearly in the clock pin's transition (``input_net_transition``, 20 ps by default, an
+index point) and the load, as the timer reads them. On release 1.1's func model at SS it gave the
+delays and transitions that OpenSTA reports for tile_ready and vec_data[25], at 20 and 35 ps. A load beyond the tables' last index is
+an error, unless ``--extrapolate`` is given, in which case the value is marked and a note lists the
+outputs. A pin that one release has and the other lacks, or an arc that lacks a table, is an error.
+Note that some ``scan_out`` bits have no arc in the shift models, so the script counts the outputs
+without an arc in a row of its own.
+
+``make output-load-reach`` times the final layout (``FINAL_DEF``, ``FINAL_SPEF``, and
+``FINAL_NETLIST`` next to the DEF) at SS with each of 4, 50, 100, 200 and 400 fF
+(``OUTPUT_LOADS``) on every output. The budgets are resolved first with the wires read, as sign-off
+does, so they count from the register that sign-off picks. Each load then gets its own timer session
+on a SPEF copy that carries the load, because the timer ignores a later ``set_load`` on a port once a
+SPEF has been read. For each interface we give the worst setup slack of the register-to-output
+paths and the worst port transition at each load. The load at which the slack reaches zero is
+interpolated linearly between the sweep's loads. The usable load is also bounded by the drivers'
+``max_capacitance``, less the wire and pin load already on the net, and by the load at which the
+port transition reaches the driver's ``max_transition``. The report is
+``build/own-checks/output_load/reach.rpt``. With 4 jobs of one thread each the run takes about
+13 minutes.
+
+For release 1.2 these are the figures at SS. Every output is driven by its BUFx6f_ASAP7_75t_L pin
+cell (max_capacitance 184 fF, max_transition 320 ps). Release 1.1's own drivers are listed for
+comparison.
+
+=========  =================  ====================  ========================  ============  ============
+Interface  Budget holds to    Transition 320 ps at  max_capacitance allows    Usable, 1.2   Usable, 1.1
+=========  =================  ====================  ========================  ============  ============
+streams    112 fF (1.1: 38)   135 fF (1.1: 19)      184 fF (1.1: 68)          112 fF        19 fF
+register   212 fF (1.1: 67)   136 fF (1.1: 33)      184 fF (1.1: 88)          136 fF        33 fF
+scan       over 400 fF        137 fF (1.1: 12)      184 fF (1.1: 58)          137 fF        12 fF
+tap        over 400 fF        143 fF (1.1: 42)      184 fF (1.1: 92)          143 fF        42 fF
+=========  =================  ====================  ========================  ============  ============

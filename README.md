@@ -171,30 +171,39 @@ The test command, which continuous integration runs on a clean checkout:
     make ci
 
 It runs, in three groups side by side: the sign-off's function checks on the block's RTL and the
-lock, design and bench checks of the ECO configuration on the patched copy; the simulation checks
+lock, design and bench checks of the ECO configurations on the patched copy; the simulation checks
 and their fault cases, with the hand-off checks that need no layout; and the flow from synthesis to
 the released layout's GDS, with the floorplan, constraint and equivalence checks and the sign-off's
-early checks on the placed design beside the rest of the layout, and then the ECO's logical patch
-and its equivalence proof against the patched RTL. A bad patch follows the proof
-(`make eco-equiv-counterexample`). It reads bit 14 of PEAK_MIN into bit 15 of the read data, and the
-equivalence checker must refute it with a counter-example at `reg_rdata[15]`.
+early checks on the placed design beside the rest of the layout. After that the layout group proves
+the first ECO's logical patch against the patched RTL, and then runs its bad patch
+(`make eco-equiv-counterexample`, bit 14 of PEAK_MIN read into bit 15 of the read data, which the
+equivalence checker must refute with a counter-example at `reg_rdata[15]`) beside the first ECO's
+layout, the second ECO's proof against release 1.1's final netlist and its bad patch (the pin cell
+of `vec_data[0]` made an inverter), the second ECO's layout and the boundary check with its faults.
 
-Two releases are built from this tree:
+Three releases are built from this tree, each on top of the one before:
 
-- Release 1.1 (the default): `make signoff` builds the released layout (`make final`), checks its
-  DEF against release 1.0.1's checksum, runs the ECO of `eco/eco.mk` on it (`make eco`, with the
-  stages `eco-patch`, `eco-equiv`, `eco-place`, `eco-route`, `eco-final` into `build/eco1/`), runs
-  the whole sign-off of `signoff/mikkeli_me_eco1.toml`, the own checks on the ECO's final netlist
-  and layout, and `make handoff` for it.
+- Release 1.2 (the default): `make signoff` builds release 1.0.1's layout (`make final`) and checks
+  its DEF against that release's checksum, runs the first ECO (`make eco-final`) and checks its DEF
+  against release 1.1's, runs the second ECO of `eco/eco2.mk` (`make eco2`, with the stages
+  `eco2-patch`, `eco2-equiv`, `eco2-place`, `eco2-route`, `eco2-final` into `build/eco2/`), the
+  whole sign-off of `signoff/mikkeli_me_eco2.toml`, the own checks on the second ECO's final netlist
+  and layout, the boundary check, the ECOs' bad patches, and `make handoff` for it.
+- Release 1.1: `make signoff RELEASE=1.1` does the same up to the first ECO and signs off
+  `signoff/mikkeli_me_eco1.toml` and its views, as in its release run.
 - Release 1.0.1: `make final` alone builds its layout, and `make signoff RELEASE=1.0.1` selects
-  `signoff/mikkeli_me.toml` and its hand-off views, as before (not run since release 1.1 came in).
+  `signoff/mikkeli_me.toml` and its hand-off views (not run since release 1.1 came in).
 
 `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`. Nothing else may run make in the
 same folder meanwhile: the thread count is part of the stage stamps, so a call with another
 `THREADS` starts the layout again. `make place`, `make cts`, `make route` and `make final` run the
 layout stages one by one. Each stage is redone only when the content of its inputs changes.
-`make eco-timing` writes the register port's timing before and after the ECO, and `make eco-picture`
-draws the ECO's cells and wires (`doc/images/eco1.png`).
+`make eco-timing` writes the register port's timing before and after the first ECO, and `make
+eco2-timing` the port paths of every interface before and after the second, at placement and on the
+extracted wires. `make eco-picture` and `make eco2-picture` draw each ECO's cells and wires
+(`doc/images/eco1.png`, `doc/images/eco2.png`). `make check-boundary` judges the boundary rule on the
+final layout, and `scripts/drc_windows.py` counts the DRC windows that the sign-off's draws have
+checked on the newest layout and on earlier ones.
 
 Tools needed: the `signoff` command, which is the project's sign-off; the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD with
@@ -210,9 +219,9 @@ OpenROAD-flow-scripts and its ASAP7 platform (`FLOW_HOME`), KLayout, Verilator, 
 | `tests/` | bench cases, unit benches, MBIST, reset and scan simulations, fault cases of own checks |
 | `constraints/` | SDC for the modes func, mbist, capture, shift and tap |
 | `flow/` | layout settings and hook scripts for OpenROAD-flow-scripts, hand-off views |
-| `eco/` | release 1.1: the RTL, model and bench change as a patch, and the ECO's scripts and make rules |
+| `eco/` | release 1.1: the RTL, model and bench change as a patch; release 1.2: the boundary cells; the ECOs' scripts and make rules |
 | `scripts/` | own checks of the layout and of the hand-off views |
-| `signoff/` | sign-off configurations of the block and of its ECO, their shared settings, locked limits |
+| `signoff/` | sign-off configurations of the block and of its ECOs, their shared settings, locked limits |
 | `doc/` | specification, interface, integration notes, design review, test plan |
 | `runs/` | table of the runs, records of those that decided something, sign-off figures |
 | `tools/` | everything that names the team's tools, with their versions |
