@@ -7,8 +7,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff-full
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv
 SIGNOFF_OWN = $(BUILD)/signoff-own
 SIM_JOBS ?= 4
-# The hand-off runs once the sign-off command is done, so it may take more of the machine. With -k a
-# failed check leaves the other views and checks to finish.
+# The hand-off runs once the sign-off command is done, beside the own checks, so it may take more of
+# the machine. With -k a failed check leaves the other views and checks to finish.
 SIGNOFF_HANDOFF_JOBS ?= 12
 
 # Inputs of the own checks. They are read as they are, so these targets never start the layout.
@@ -98,13 +98,14 @@ check-clock-tree-selftest:
 	@grep '^FAIL clock_insertion' $(OWN_CHECK_DIR)/selftest/clock_tree.log
 
 # One step of the sign-off table: runs a make target, keeps its log and adds a row with its last
-# line that matches PATTERN
-# $(call signoff_step,NAME,MAKE_ARGUMENTS,PATTERN)
+# line that matches PATTERN to the table, or to the file TABLE where it is given
+# $(call signoff_step,NAME,MAKE_ARGUMENTS,PATTERN[,TABLE])
+signoff_step_body = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_OWN)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+  summary=$$(grep -E -h '$(3)' $(SIGNOFF_OWN)/$(1).log | tail -1 | sed -E 's/^(PASS|FAIL) //'); \
+  printf '%-22s %-15s %7s  %s\n' $(1) $$result $$(($$(date +%s) - start))s "$$summary" >> $(or $(4),$(SIGNOFF_OWN)/table)
 define signoff_step
-	@start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_OWN)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  summary=$$(grep -E -h '$(3)' $(SIGNOFF_OWN)/$(1).log | tail -1 | sed -E 's/^(PASS|FAIL) //'); \
-	  printf '%-22s %-15s %7s  %s\n' $(1) $$result $$(($$(date +%s) - start))s "$$summary" >> $(SIGNOFF_OWN)/table
+	@$(signoff_step_body)
 endef
 
 # From a clean checkout to GDS of the release (eco/release.mk), then every check. Each check runs whatever the others gave, and
@@ -121,6 +122,11 @@ signoff: $(SIGNOFF_LAYOUT)
 	  verdict=$$(grep -E -o 'SIGNOFF [A-Z]+' $(SIGNOFF_OWN)/signoff.log | tail -1); \
 	  printf '%-22s %-15s %7s  %s\n' signoff "$${verdict:-no verdict}" $$(($$(date +%s) - start))s \
 	    "exit status $$status, report $(SIGNOFF_OUT)" >> $(SIGNOFF_OWN)/table
+	@# The hand-off reads only the final views, so it runs beside the own checks; its row joins the
+	@# table once both are done
+	@rm -f $(SIGNOFF_OWN)/handoff.row
+	@{ $(call signoff_step_body,handoff,-k -j$(SIGNOFF_HANDOFF_JOBS) handoff,^(FAIL |PASS handoff:),$(SIGNOFF_OWN)/handoff.row); } \
+	  > /dev/null 2>&1 & echo $$! > $(SIGNOFF_OWN)/handoff.pid
 	$(call signoff_step,cell-count,check-cell-count,^(PASS|FAIL) cell_count)
 	$(call signoff_step,slvt-share,check-slvt-share,^(PASS|FAIL) slvt_share)
 	$(call signoff_step,routed-area,check-routed-area,^(PASS|FAIL) routed_utilization)
@@ -142,7 +148,9 @@ ifneq ($(filter 1.1 1.2,$(RELEASE)),)
 	$(call signoff_step,eco-equiv-counterexample,eco-equiv-counterexample,^(PASS|FAIL) eco equivalence counter-example)
 	$(call signoff_step,eco-equiv-selftest,eco-equiv-selftest,^(PASS|FAIL) eco equivalence selftest)
 endif
-	$(call signoff_step,handoff,-k -j$(SIGNOFF_HANDOFF_JOBS) handoff,^(FAIL |PASS handoff:))
+	@while kill -0 $$(cat $(SIGNOFF_OWN)/handoff.pid) 2> /dev/null; do sleep 20; done
+	@if [ -s $(SIGNOFF_OWN)/handoff.row ]; then cat $(SIGNOFF_OWN)/handoff.row >> $(SIGNOFF_OWN)/table; \
+	  else printf '%-22s %-15s %7s  %s\n' handoff FAIL - "no result" >> $(SIGNOFF_OWN)/table; fi
 	@echo
 	@cat $(SIGNOFF_OWN)/table
 	@echo "logs in $(SIGNOFF_OWN)"
