@@ -224,7 +224,8 @@ ci-function:
 # databases, and then the second ECO's layout for the boundary check.
 CI_CHECKS = sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest \
   check-pin-order-selftest check-handoff-netlist-selftest tap-map-sim tap-map-sim-selftest
-CI_RELEASE_1_2 = eco-final eco2-equiv eco2-equiv-selftest eco2-final check-boundary check-boundary-selftest
+CI_RELEASE_1_2 = eco-final eco2-equiv eco2-equiv-selftest eco2-final check-boundary check-boundary-selftest \
+  check-boundary-release-1.1
 .PHONY: ci-group-function ci-group-checks ci-group-layout
 ci:
 	$(MAKE) --no-print-directory eco-tree

@@ -55,3 +55,14 @@ check-boundary-selftest:
 	@mkdir -p $(BOUNDARY_SELFTEST)/cut
 	@head -n -1 $(BOUNDARY_SELFTEST)/unchanged/transitions.txt > $(BOUNDARY_SELFTEST)/cut/transitions.txt
 	$(call expect_failure,$(call boundary_rule,$(FINAL_DEF),$(FINAL_NETLIST),$(BOUNDARY_SELFTEST)/cut),$(BOUNDARY_SELFTEST)/cut/boundary.log,^FAIL boundary: check could not run)
+
+# Release 1.1's layout, which the second ECO starts from, has no boundary cells: the check must fail
+# on it and name the ports that break the rule
+BOUNDARY_RELEASE_1_1 = $(BOUNDARY_DIR)/release_1.1
+.PHONY: check-boundary-release-1.1
+check-boundary-release-1.1: $(ECO_FINAL)/mikkeli_me.def
+	$(call expect_failure,$(MAKE) --no-print-directory check-boundary FINAL_DEF=$(ECO_FINAL)/mikkeli_me.def \
+	  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef BOUNDARY_DIR=$(BOUNDARY_RELEASE_1_1),$(BOUNDARY_RELEASE_1_1).log,^FAIL boundary: 164 ports break the rule: reg_addr\[0\] )
+	@grep -q 'scan_out\[15\] ' $(BOUNDARY_RELEASE_1_1)/boundary.rpt
+	@tail -5 $(BOUNDARY_RELEASE_1_1)/boundary.rpt | head -2
+	@echo "PASS boundary on release 1.1: the check fails it and names its 164 ports"
