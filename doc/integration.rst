@@ -203,6 +203,11 @@ tdi, tms, tdo   40% of the tck period      40% of the tck period
 The stream and register budgets stay the same in scan shift, where the scan pins get 40% of the
 10 ns period. ``tdo`` changes on the falling edge of ``tck`` and is taken on the next rising one.
 
+The budgets assume 4 fF at every output. With the boundary cells of release 1.2 an output
+interface keeps its budget at SS up to 112 fF (streams) and 212 fF (register port), and scan and
+TAP outputs beyond 400 fF, while the pin cells reach their 320 ps transition limit at 135 to
+143 fF (the table under Comparing releases). Release 1.1's outputs held to 12 to 42 fF.
+
 The budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 For example, with a mean insertion delay of L, a tile input must be stable at its pin L + 425 ps
 after the clock edge at ``clk``, and the block keeps 941 - 425 - 28 = 488 ps for its own path to the
@@ -475,7 +480,8 @@ port transition reaches the driver's ``max_transition``. The report is
 ``build/own-checks/output_load/reach.rpt``. With 4 jobs of one thread each the run takes about
 13 minutes.
 
-For release 1.2 these are the figures at SS. Every output is driven by its BUFx6f_ASAP7_75t_L pin
+For release 1.2 these are the figures at SS, from ``make output-load-reach`` on the development
+build whose final DEF the release 1.2 run reproduced (``04ca4828...``), and on release 1.1's layout. Every output is driven by its BUFx6f_ASAP7_75t_L pin
 cell (max_capacitance 184 fF, max_transition 320 ps). Release 1.1's own drivers are listed for
 comparison.
 
