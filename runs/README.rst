@@ -43,6 +43,19 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-21   faacdd5   sign-off run 8        sign-off, FAIL record  +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1
 12-21   b2d5364   sign-off run 9        sign-off, PASS         +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1
 12-21   b2d5364   release bars          --release, PASS        +26.4 ps    0        +7.1 ps   0          0, 0    11,918.2   release 1.1, --release
+12-21   (dev)     boundary, in series   placement              -36.6 ps    n/r      n/r       \-         \-      n/r        release 1.2, cause 1
+12-21   (dev)     boundary, takeover    placement              -16.2 ps    n/r      n/r       \-         \-      n/r        release 1.2, cause 2
+12-21   ee03d3b   boundary ECO, first   sign-off slack only,   +26.2 ps    0        +7.6 ps   0          0, \-   n/r        release 1.2, cause 6
+                                        FAIL frozen
+12-21   2e33b8c   boundary ECO, dev     sign-off, PASS         +27.4 ps    0        +7.6 ps   0          0, 0    11,937.7   release 1.2, --record
+                  sign-off
+12-21   669b1b0   CI                    make ci, PASS          \-          \-       \-        \-         \-      \-         same final DEF as the dev build
+12-21   485d80a   sign-off run 10       sign-off, PASS;        +27.4 ps    0        +7.6 ps   0          0, 0    11,937.7   release 1.2
+                                        hand-off FAIL
+12-21   485d80a   release bars          --release, killed      \-          \-       \-        \-         \-      11,937.7   release 1.2, out of memory
+12-21   f2c4e03   release bars, again   --release, PASS        +27.4 ps    0        +7.6 ps   0          0, 0    11,937.7   release 1.2, --release
+12-21   f2c4e03   hand-off again        make handoff, PASS     \-          \-       \-        \-         \-      11,937.7   release 1.2, after the fix
+12-21   485d80a   DRC seeds 7 to 10     drc only, PASS         \-          \-       \-        \-         \-, 0   11,937.7   DRC over further windows
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
@@ -50,5 +63,6 @@ those commits leave as it is. Sign-off run 5 is the first whole ``make signoff``
 checkout, run 6 the release 1.0 run and run 7 the release 1.0.1 run. The ECO development run is the
 sign-off of the first ECO layout on a copy of the released build (frozen and equiv failed, see the
 release 1.1 record), run 8 the first ``make signoff`` of release 1.1 from a fresh clone, and run 9
-the release 1.1 run. The release 1.0 rebuild ran
+the release 1.1 run. The boundary ECO's trials ran on a copy of release 1.1's build; run 10 is the
+release 1.2 run. The release 1.0 rebuild ran
 ``make final`` alone on a fresh clone of that release, to compare its final DEF with run 7's.
