@@ -277,6 +277,17 @@ out with the same tables, because ``test_mode`` and the mode's other settings ch
 from a port outside shift. In the models ``rst_n`` and ``trst_n`` have recovery and removal checks in place of
 setup and hold.
 
+In shift mode ``scan_en`` holds the test enable of all 39 integrated clock gates at 1, so every gated
+clock runs. OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at
+1 by case analysis, and leaves the registers behind it untimed. So in the shift models of releases
+1.0, 1.0.1 and 1.1, and in those of the first release 1.2 run (485d80a), the 8 scan inputs and 8
+scan outputs whose chains begin or end behind a gate (``scan_in[0]`` to ``[6]`` and ``[15]``,
+``scan_out[0]`` to ``[5]``, ``[14]`` and ``[15]``) had no arc. The flat timing of the models now sets each such held pin to
+don't-care (``flow/clock_gate_cases.tcl``), so the clock passes on the gate's own arc, and the model
+check fails a model in which any port but ``clk``, ``tck`` and ``scan_en`` lacks arcs. A chip that
+times the block flat in shift mode with OpenSTA and the hand-off SDC needs the same step: the
+hand-off SDC holds ``scan_en`` by case analysis as the sign-off does.
+
 The SS and FF SPEF carry the same wires. The platform's extraction rules hold a single corner, so
 the two corners differ in their cell libraries only.
 
@@ -428,7 +439,8 @@ or ff.
      - ``handoff-timing-models``, ``flow/model_timing.tcl`` and ``flow/model_liberty.py``
      - ``check-timing-model``, every port arc of each model within 2 ps of flat timing, either way,
        at 4, 12 and 35 fF on every output and 10 and 75 ps at every input, clocks included. None of
-       these is an index point of the tables
+       these is an index point of the tables. Every port but ``clk``, ``tck`` and ``scan_en`` has
+       arcs in every mode, flat and in the model
    * - ``mikkeli_me_scan_chains.txt``
      - Scan chain definition
      - ``handoff-scan-chains``, a copy of the definition that ``scan-sim`` passed on
@@ -464,8 +476,8 @@ index point) and the load, as the timer reads them. On release 1.1's func model 
 delays and transitions that OpenSTA reports for tile_ready and vec_data[25], at 20 and 35 ps. A load beyond the tables' last index is
 an error, unless ``--extrapolate`` is given, in which case the value is marked and a note lists the
 outputs. A pin that one release has and the other lacks, or an arc that lacks a table, is an error.
-Note that some ``scan_out`` bits have no arc in the shift models, so the script counts the outputs
-without an arc in a row of its own.
+The shift models of releases 1.0 to 1.1 have no arc on 8 ``scan_out`` bits (see Timing the block),
+so the script counts the outputs without an arc in a row of its own.
 
 ``make output-load-reach`` times the final layout (``FINAL_DEF``, ``FINAL_SPEF``, and
 ``FINAL_NETLIST`` next to the DEF) at SS with each of 4, 50, 100, 200 and 400 fF

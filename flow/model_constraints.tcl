@@ -36,4 +36,6 @@ set_load $port_load [all_outputs]
 # The flat design takes the mode's case analysis. In the model it is part of the arcs.
 if {$block_view eq "flat"} {
   source [file join $constraints_dir cases.tcl]
+  source [file join [file dirname [file normalize [info script]]] clock_gate_cases.tcl]
+  release_held_clock_gates
 }

@@ -41,6 +41,44 @@ def write_wrapper(netlist, top, cell, path):
         file.write(f"\n  {cell} u_block (\n{connections});\nendmodule\n")
 
 
+def wrapper_ports(path, problems):
+    """Every port bit of the wrapper, which has the final netlist's port declarations"""
+    ports = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        problems.append(f"cannot read {path}: {error.strerror}")
+        return ports
+    for line in lines:
+        match = PORT_LINE.match(line)
+        if not match:
+            continue
+        high, low, name = match.group(2), match.group(3), match.group(4)
+        if high is None:
+            ports.append(name)
+        else:
+            step = 1 if int(low) <= int(high) else -1
+            ports.extend(f"{name}[{bit}]" for bit in range(int(low), int(high) + step, step))
+    if not ports:
+        problems.append(f"no port declarations in {path}")
+    return ports
+
+
+def uncovered_ports(arcs, ports, untimed):
+    """Ports that lack setup and hold, or late and early clock-to-output, arcs"""
+    checks = defaultdict(set)
+    for key in arcs:
+        checks[key[0]].add(key[1])
+    missing = []
+    for port in ports:
+        if port in untimed:
+            continue
+        found = checks.get(port, set())
+        if not ({"setup", "hold"} <= found or {"output_max", "output_min"} <= found):
+            missing.append(f"{port} ({', '.join(sorted(found)) or 'no arc'})")
+    return missing
+
+
 def read_arcs(path, problems):
     arcs = {}
     try:
@@ -101,6 +139,16 @@ def compare(args):
             flat[key] = slack
     model = read_arcs(args.model, problems)
 
+    # Every port but the clocks and the mode's constants must be timed, flat and in the model: a port
+    # without arcs is one that the chip cannot time
+    ports = wrapper_ports(args.wrapper, problems)
+    untimed = {}
+    for side, arcs in (("flat design", flat), ("model", model)):
+        untimed[side] = uncovered_ports(arcs, ports, set(args.untimed))
+        if untimed[side]:
+            problems.append(f"{len(untimed[side])} ports untimed in the {side}: {', '.join(untimed[side])}")
+    to_time = len(ports) - len(set(args.untimed) & set(ports))
+
     # The check points must lie between the tables' index points
     flat_points = sorted({key[5:] for key in flat})
     model_points = sorted({key[5:] for key in model})
@@ -157,7 +205,9 @@ def compare(args):
 
     by_load = ", ".join(f"{load:g} fF {worst_by_load[load]:.3f} (optimistic up to {max(optimistic[load], 0):.3f})"
                         for load in loads)
-    summary = (f"{args.label}: {len(rows)} arcs at {len(flat_points)} points, tolerance {args.tolerance} ps, "
+    summary = (f"{args.label}: {to_time - len(untimed['flat design'])} of {to_time} ports timed flat and "
+               f"{to_time - len(untimed['model'])} in the model, {len(rows)} arcs at {len(flat_points)} points, "
+               f"tolerance {args.tolerance} ps, "
                f"worst difference by load {by_load}; {len(problems)} problems")
     with open(args.report, "w") as file:
         file.write(f"Timing models against the flat design, {args.label}\n\n")
@@ -209,6 +259,8 @@ def main():
     arcs.add_argument("--model", required=True, help="model arcs at every load")
     arcs.add_argument("--late-lib", required=True, help="late model, for its index points")
     arcs.add_argument("--derated", help="flat arcs under the derates, reported and not compared")
+    arcs.add_argument("--wrapper", required=True, help="the wrapper, for the list of ports")
+    arcs.add_argument("--untimed", nargs="*", default=[], help="ports without arcs: clocks and constants")
     arcs.add_argument("--report", required=True)
     arcs.add_argument("--label", required=True)
     arcs.add_argument("--tolerance", type=float, default=TOLERANCE_PS)

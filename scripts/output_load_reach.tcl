@@ -23,6 +23,10 @@ link_design mikkeli_me
 # comes in the SPEF copy.
 puts "[clock format [clock seconds] -format %T] constraints"
 read_sdc $::env(SDC_FILE)
+# In shift mode the clock gates are held open; the timer needs them released to time the registers
+# behind them
+source [file join [file dirname [file normalize [info script]]] .. flow clock_gate_cases.tcl]
+release_held_clock_gates
 set_cmd_units -time ps -capacitance fF
 set_load 0 [all_outputs]
 puts "[clock format [clock seconds] -format %T] parasitics"
