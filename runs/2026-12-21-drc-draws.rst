@@ -61,12 +61,12 @@ centres had counted about 266.
 
 Not run: the remaining 294 windows, and density rules, which the configuration does not ask for.
 
-Release 1.2 layout, seeds 7 to 10
+Release 1.2 layout, seeds 7 to 12
 ---------------------------------
 
-On the layout of release 1.2 the drc check ran with the new seeds 7 to 10, each alone with its own
-output folder and four threads, on the development build whose final DEF the release run
-reproduced (``04ca4828...``); the release run (``485d80a``) gave the default draw::
+On the layout of release 1.2 the drc check ran with the new seeds 7 to 12, each with its own output
+folder and four threads, on the development build whose final DEF the release runs reproduced
+(``04ca4828...``); the release run of ``485d80a`` gave the default draw::
 
     signoff run signoff/mikkeli_me_eco2.toml --only drc --seed N -j 4 --out build/signoff-drc-seedN
 
@@ -78,54 +78,58 @@ seed 7       126        93,061 in 14 such rules                           0
 seed 8       126        95,626 in 16 such rules                           0
 seed 9       126        93,780 in 15 such rules                           0
 seed 10      126        93,801 in 17 such rules                           0
+seed 11      126        94,857 in 16 such rules                           0
+seed 12      126        95,168 in 16 such rules                           0
 ============ ========== ================================================= ======
 
-Every draw passed, in 50 to 65 minutes each beside the release run. Seeds 11 and 12 were started
-and stopped, so that the release run could finish within the session; with the default draw that
-leaves five draws on this layout, not the seven asked for.
+Every draw passed (``PASS drc 3 of 3 items passed``). Seeds 7 to 10 took 50 to 65 minutes each
+beside the first release run; seeds 11 and 12, started again on 12-22 after being stopped on 12-21,
+took 2,071 s and 2,971 s, the second beside the second release run. With the default draw that
+makes seven draws on this layout.
 
-``scripts/drc_windows.py`` counted the windows by content (run beside the release run, 795 s on
-four processes). It places each window file on the die's 30 x 21 grid of 9.69 x 9.89 um tiles by its
-routing vias, and compares each layer's merged shapes over the tile and its 0.6 um halo. A window
-of release 1.2 counts as checked if a passed draw covered it on this layout, or if its content
-equals that of a window drawn and passed on release 1.1 or release 1.0.1:
+``scripts/drc_windows.py`` counted the windows by content (run on 12-22 over all seven draws, 949 s
+on four processes). It places each window file on the die's 30 x 21 grid of 9.69 x 9.89 um tiles by
+its routing vias, and compares each layer's merged shapes over the tile and its 0.6 um halo. A
+window of release 1.2 counts as checked if a passed draw covered it on this layout, or if its
+content equals that of a window drawn and passed on release 1.1 or release 1.0.1:
 
 ============================  =====  =====
 Windows of release 1.2        Count  Share
 ============================  =====  =====
-drawn and passed on it        295    46.8%
-carried from earlier layouts  48     7.6%
-checked                       343    54.4%
-unchecked                     287    45.6%
+drawn and passed on it        325    51.6%
+carried from earlier layouts  42     6.7%
+checked                       367    58.3%
+unchecked                     263    41.7%
 ============================  =====  =====
 
-Of release 1.1's 126 drawn windows 53 are unchanged on release 1.2, and of release 1.0.1's 336 drawn
-windows 144 are unchanged; the two ECOs changed the rest, since their routes and the fill that went
-back after them reach far beyond their cells. The default draw takes the same 126 tiles on every
-layout. Map of release 1.2's windows, north row first (D drawn and passed on it, c carried from an
-earlier layout, . unchecked)::
+With five draws the count was 295 drawn and 48 carried (343 checked); seeds 11 and 12 drew 30
+more windows, six of which had counted as carried. Of release 1.1's 126 drawn windows 53 are
+unchanged on release 1.2, and of release 1.0.1's 336 drawn windows 144 are unchanged; the two ECOs
+changed the rest, since their routes and the fill that went back after them reach far beyond their
+cells. The default draw takes the same 126 tiles on every layout. Map of release 1.2's windows,
+north row first (D drawn and passed on it, c carried from an earlier layout, . unchecked)::
 
-    20  D.cD....cDDccD.D.cD.cDD..cDcD.
-    19  ....c....DDD..c.D.c..D........
-    18  ...D..c..cDD..D..DD...D...ccc.
-    17  .c.D..cD.DDDcD.c.....DDD..c...
-    16  .........DDD.D..DD...DDc.DDcD.
-    15  .........DDD.c....D..DDDccDDD.
-    14  .....................DDDDDDDc.
-    13  ...D..DDD..D..D....c.DDDcDDDD.
-    12  ..D..DDDD..D......DD.cDDDDDDc.
-    11  ..DDDDDDDDDDDDDcDDDDDDDDDcc..D
-    10  .DDDDDDDDD.DDDDcDDDDDDDDDD...c
-     9  .D.DDDDDDDDDDDDDDDDDDD.DDDD...
-     8  DDDDDDDDDD.DDcDDDD..DDDDDDD.c.
-     7  DDDDDDDDDD..D.....c.DDDDDDDD..
-     6  D..DDDDDDD........cD..D.DDDD..
-     5  D..DDDDDDDD....c.....DDDDDcc..
-     4  ....DDDDDDD.DD.cDDcDDDDDDDD...
-     3  .....DD.DDD...D.DD.DDDDDDD....
-     2  .....DDDD....D...c.DDDDDD....c
-     1  ......D......D...DDDDDDDDD..c.
-     0  ......DDDDD.....DD.DDDDD......
+  20  D.cD....cDDDcD.D.cD.cDD..cDDD.
+  19  D...c....DDD.Dc.D.c..D....D..D
+  18  ...D..c..cDD..D..DD...D...ccD.
+  17  .c.D..cD.DDDcD.c.....DDD..c...
+  16  .........DDD.D..DD...DDc.DDcD.
+  15  DD.......DDD.c....D..DDDDcDDD.
+  14  ..........D..........DDDDDDDD.
+  13  ...D..DDD..D..D....c.DDDcDDDD.
+  12  ..D..DDDD.DD......DD.cDDDDDDc.
+  11  ..DDDDDDDDDDDDDDDDDDDDDDDcc..D
+  10  .DDDDDDDDD.DDDDcDDDDDDDDDD...c
+   9  .DDDDDDDDDDDDDDDDDDDDDDDDDD...
+   8  DDDDDDDDDD.DDcDDDD..DDDDDDD.c.
+   7  DDDDDDDDDD..D.....cDDDDDDDDD..
+   6  D.DDDDDDDD.D.D...DcDD.DDDDDDD.
+   5  D..DDDDDDDD.D..c.....DDDDDcc..
+   4  ....DDDDDDD.DD.cDDcDDDDDDDD...
+   3  ...DDDDDDDD...D.DD.DDDDDDD....
+   2  .....DDDD....D...c.DDDDDD....c
+   1  ...D..D......D...DDDDDDDDD..c.
+   0  ......DDDDD.....DD.DDDDDD.....
 
-Not run: the 287 unchecked windows, among them most of the south row, where the tile and vector
-pin cells stand, and density rules, which the configuration does not ask for.
+Not run: the 263 unchecked windows, among them 17 of the 30 in the south row, where the tile and
+vector pin cells stand, and density rules, which the configuration does not ask for.
