@@ -286,7 +286,9 @@ scan outputs whose chains begin or end behind a gate (``scan_in[0]`` to ``[6]`` 
 don't-care (``flow/clock_gate_cases.tcl``), so the clock passes on the gate's own arc, and the model
 check fails a model in which any port but ``clk``, ``tck`` and ``scan_en`` lacks arcs. A chip that
 times the block flat in shift mode with OpenSTA and the hand-off SDC needs the same step: the
-hand-off SDC holds ``scan_en`` by case analysis as the sign-off does.
+hand-off SDC holds ``scan_en`` by case analysis as the sign-off does. Without it the hand-off SDC's
+check timed 311 of the 327 ports in shift mode and read hold at FF as +7.971 ps, where the sign-off
+reads +7.647 ps on a scan path behind a gate; with it, 327 ports and +7.647 ps.
 
 The SS and FF SPEF carry the same wires. The platform's extraction rules hold a single corner, so
 the two corners differ in their cell libraries only.
@@ -432,8 +434,9 @@ or ff.
      - Standalone constraints of each mode
      - ``handoff-sdc``, ``flow/handoff_sdc.tcl``
      - ``check-handoff-sdc``, on the hand-off netlist and SPEF. The SDC sources nothing, its worst
-       slacks and each port's slack lie within 0.5 ps of the original SDC, and its worst slacks
-       within 5 ps of the sign-off's
+       slacks and each port's slack lie within 0.5 ps of the original SDC, every port is timed for
+       setup, and its worst slacks lie within 5 ps of the sign-off's. It releases the clock gates
+       held open in shift mode, as the models' timing does
    * - ``mikkeli_me_<mode>_<corner>.lib``, ``mikkeli_me_<mode>_<corner>_early.lib``
      - Late and early timing models of the five modes at SS and FF
      - ``handoff-timing-models``, ``flow/model_timing.tcl`` and ``flow/model_liberty.py``

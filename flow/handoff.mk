@@ -11,6 +11,9 @@ SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 # every layout run, and building them never starts the layout.
 HANDOFF_DEF = $(abspath $(FINAL_DEF))
 HANDOFF_GDS = $(abspath $(BUILD)/final/mikkeli_me.gds)
+# The GDS as the sign-off report names its inputs, relative to the project, for the README. A release
+# configuration overrides HANDOFF_GDS, and this follows it.
+HANDOFF_GDS_NAME = $(patsubst $(abspath .)/%,%,$(HANDOFF_GDS))
 HANDOFF_NETLIST_FINAL = $(abspath $(BUILD)/final/mikkeli_me.v)
 
 FAST_LIBS = $(subst _SS_nldm,_FF_nldm,$(SYNTH_LIBS))
@@ -47,7 +50,7 @@ $(HANDOFF_DIR)/mikkeli_me.gds: $(HANDOFF_GDS)
 $(HANDOFF_DIR)/README: $(HANDOFF_DIR)/mikkeli_me.gds $(VIEW_LOGS)/macros.txt $(VIEW_LOGS)/parasitics.txt \
   flow/handoff_readme.tcl
 	tclsh flow/handoff_readme.tcl $@ $(VIEW_LOGS)/macros.txt $(VIEW_LOGS)/parasitics.txt $(SIGNOFF_REPORT) \
-	  $(BUILD)/final/mikkeli_me.gds $$(sha256sum < $< | cut -d' ' -f1)
+	  $(HANDOFF_GDS_NAME) $$(sha256sum < $< | cut -d' ' -f1)
 	@cat $@
 
 handoff-gds: $(HANDOFF_DIR)/mikkeli_me.gds $(HANDOFF_DIR)/README
@@ -103,7 +106,8 @@ $(SDC_CHECK)/%.pass: $(HANDOFF_DIR)/mikkeli_me_%.sdc $(SDC_CHECK)/%_original.tsv
 check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(SDC_CHECK)/$(mode).pass)
 	@echo "PASS handoff_sdc: $(words $(HANDOFF_MODES)) modes match their original SDC and sign-off"
 
-# A budget changed in one port of the func SDC must be found
+# A budget changed in one port of the func SDC must be found, and a port that the SDC leaves untimed
+# must fail even where the original agrees
 check-handoff-sdc-selftest: $(HANDOFF_DIR)/mikkeli_me_func.sdc $(SDC_CHECK)/func_original.tsv
 	@mkdir -p $(SDC_CHECK)/selftest
 	sed -f tests/cases/handoff_sdc/budget.sed $< > $(SDC_CHECK)/selftest/mikkeli_me_func.sdc
@@ -112,6 +116,14 @@ check-handoff-sdc-selftest: $(HANDOFF_DIR)/mikkeli_me_func.sdc $(SDC_CHECK)/func
 	  TABLE=$(SDC_CHECK)/selftest/func.tsv REFERENCE=$(SDC_CHECK)/func_original.tsv SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	  REPORT=$(SDC_CHECK)/selftest/func.rpt $(HANDOFF_OPENROAD) scripts/check_handoff_sdc.tcl,$(SDC_CHECK)/selftest/func.log,^FAIL func ports)
 	@grep -A1 '^FAIL func ports' $(SDC_CHECK)/selftest/func.rpt
+	sed -f tests/cases/handoff_sdc/untimed.sed $< > $(SDC_CHECK)/selftest/untimed_func.sdc
+	@! cmp -s $< $(SDC_CHECK)/selftest/untimed_func.sdc || { echo "the untimed case changed nothing"; exit 1; }
+	@$(SDC_CHECK_VIEWS) MODE=func SDC_FILE=$(SDC_CHECK)/selftest/untimed_func.sdc TABLE=$(SDC_CHECK)/selftest/untimed_original.tsv \
+	  $(HANDOFF_OPENROAD) scripts/check_handoff_sdc.tcl > $(SDC_CHECK)/selftest/untimed_original.log 2>&1 \
+	  || { tail -20 $(SDC_CHECK)/selftest/untimed_original.log; exit 1; }
+	$(call expect_failure,$(SDC_CHECK_VIEWS) MODE=func SDC_FILE=$(SDC_CHECK)/selftest/untimed_func.sdc \
+	  TABLE=$(SDC_CHECK)/selftest/untimed.tsv REFERENCE=$(SDC_CHECK)/selftest/untimed_original.tsv SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  REPORT=$(SDC_CHECK)/selftest/untimed.rpt $(HANDOFF_OPENROAD) scripts/check_handoff_sdc.tcl,$(SDC_CHECK)/selftest/untimed.log,^FAIL func ports: 327 of 327 within .* 326 of them timed for setup)
 
 # Pin order
 check-pin-order: $(HANDOFF_DIR)/mikkeli_me_pins.csv

@@ -13,6 +13,10 @@ set mode $::env(MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+# In shift mode the clock gates are held open; the timer needs them released to time the registers
+# behind them, else the 16 scan ports of the chains that begin or end behind a gate go untimed
+source flow/clock_gate_cases.tcl
+release_held_clock_gates
 
 # Slacks in ps, from seconds or from a property that is already in ps. An unconstrained port has an
 # infinite slack, and anything else that is not a number is kept as it is, to fail the comparison.
@@ -127,7 +131,7 @@ foreach key [lsort -unique [concat [dict keys $reference] [dict keys $current]]]
 set timed [llength [lmap key [dict keys $current] {
   expr {[lindex $key 0] eq "port" && [lindex [dict get $current $key] 0] ne "inf" ? 1 : [continue]}
 }]]
-result [expr {$timed > 0 && [llength $port_faults] == 0}] \
+result [expr {$timed == $port_count && [llength $port_faults] == 0}] \
   "$mode ports: [expr {$port_count - [llength $port_faults]}] of $port_count within $original_tolerance ps of the original SDC, $timed of them timed for setup"
 foreach fault [lrange $port_faults 0 9] {
   lappend results "  $fault"
