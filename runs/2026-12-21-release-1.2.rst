@@ -1,53 +1,56 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``485d80a``. It puts a boundary cell at every signal port of the placed and
-routed block of release 1.1 by a second ECO, with no change of function. The release run was one
-``make signoff`` on a fresh clone of that commit with an empty build folder, eight threads and an
-empty home folder (sign-off run 10), and
-``signoff run signoff/mikkeli_me_eco2.toml --release --out build/signoff-release`` on the same
-layout, started once the sign-off command of ``make signoff`` had ended, beside its own checks and
-hand-off. Nothing else ran make in the clone while ``make signoff`` ran.
+Release 1.2 is commit ``6a25144``. It puts a boundary cell at every signal port of the placed and
+routed block of release 1.1 by a second ECO, with no change of function. The release run (sign-off
+run 11, 12-22) was one ``make signoff`` on a fresh clone of that commit with an empty build folder,
+eight threads and an empty home folder, and, once that call had ended,
+``signoff run signoff/mikkeli_me_eco2.toml --release --out build/signoff-release`` alone on the same
+layout. Nothing else ran make in the clone while ``make signoff`` ran; two DRC draws, the window
+count and short checks of the next commit ran beside it on the development build.
 
-The make call exited with one failed row after 7,329 s: ``handoff``. Its timing-model check ran the
-new release-comparison script instead of its own, because ``flow/handoff_compare.mk`` defined a make
-function ``compare_models`` after the timing-model rules, which call one of that name. Every view
-was built and every other check of the hand-off passed. Commit ``f2c4e03`` renames the comparison's
-function and changes no input of the layout or the views. With it checked out in the same clone,
-``make handoff`` passed in 34 s, rerunning every check of the views that the release run had built
-(below). Everything else in the table passed. The scan simulation shows 1 s because the hand-off,
-which had started beside the own checks, had just run it for its scan-chain view on the same final
-netlist, and the row found that result.
+``make signoff`` exited 0 after 6,657 s with no failed row. The release bars gave
+``SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`` in 2,619 s (report release=true).
 
-By the files' times, under load (CI of the release commit, two to four
-DRC draws and the window count ran beside it): release 1.0.1's layout from the RTL 570 s, the first
-ECO with its synthesis and proof 258 s, the second ECO from release 1.1's database to GDS and views
-89 s (patch 4 s, proof 17 s, placement 3 s, routing and repair 13 s, final stage and views 52 s),
-its timing reports 121 s, the sign-off command 3,599 s, the own checks with the bad patches about
-26 minutes beside the hand-off, and the hand-off 2,684 s. The release bars started when the
-sign-off command ended, beside the own checks, the hand-off, a DRC draw and the window count, and
-were killed after 11 minutes by the machine's out-of-memory killer (47 GB in use), with 10 checks
-passed and none failed. They ran again alone in the same clone, after the hand-off's rerun, from
-23:07 (passed in 2,163 s). The clone then stood at ``f2c4e03``, checked out for the hand-off's fix;
-that commit changes a make include, a make rule and a test's notes, none of which the sign-off reads. The own checks' table::
+The first release run (sign-off run 10, 12-21, commit ``485d80a``) built the same layouts and views
+and passed the sign-off and the release bars, but its ``make signoff`` ended with the hand-off row
+failed: its timing-model check ran the new release-comparison script instead of its own, because
+``flow/handoff_compare.mk`` defined a make function ``compare_models`` after the timing-model rules,
+which call one of that name. Commit ``f2c4e03`` renamed the function; ``make handoff`` then passed in
+that clone. Its release bars, started beside the hand-off, a DRC draw and the window count, were
+killed by the machine's out-of-memory killer after 11 minutes (47 GB in use) and passed when run
+again alone (2,163 s). Run 11 therefore starts the release bars only after ``make signoff`` ends.
+Between the two runs, commit ``6a25144`` also gave the shift-mode timing models the arcs that every
+earlier release lacked on 16 scan ports (Timing models in shift mode, below).
+
+By the files' times in run 11: synthesis and release 1.0.1's layout from the RTL to the final DEF
+252 s, the first ECO 151 s, the second ECO to its final DEF 61 s (run 10, beside CI and DRC
+draws: 570, 258 and 89 s), each final DEF with the checksum of run 10's, the sign-off command 2,740 s, the own checks with the bad patches, the longest the first
+ECO's compare-sense case at 1,057 s, beside the hand-off, and the hand-off 3,342 s. The own checks'
+table::
 
     check                  result             time  summary
-    signoff                SIGNOFF PASS      3599s  exit status 0, report build/signoff-full
+    signoff                SIGNOFF PASS      2740s  exit status 0, report build/signoff-full
     cell-count             PASS                 1s  cell_count: 67498 logic cells, ceiling 104000
     slvt-share             PASS                 1s  slvt_share: 0.00% SLVT, at most 25%
-    routed-area            PASS                11s  routed_utilization: 52.81% routed against 53% (52.5 to under 53.5)
-    clock-tree-skew        PASS               147s  clock_skew: 27.9 ps across the registers, at most 60 ps
+    routed-area            PASS                10s  routed_utilization: 52.81% routed against 53% (52.5 to under 53.5)
+    clock-tree-skew        PASS               101s  clock_skew: 27.9 ps across the registers, at most 60 ps
     clock-tree-insertion   PASS                  -  clock_insertion: 347.5 ps at the latest register, at most 560 ps
-    floorplan-final        PASS                96s  floorplan_final: 10 rows passed, utilization left to check-routed-area
-    mbist-sim              PASS                54s  16 of 16 runs passed
-    reset-sim              PASS                 4s  RESET RESULT reset_cycles=6 checked_cycles=1877 scan_out=unchecked peak_min=checked errors=0 result=PASS
+    floorplan-final        PASS                45s  floorplan_final: 10 rows passed, utilization left to check-routed-area
+    mbist-sim              PASS                35s  16 of 16 runs passed
+    reset-sim              PASS                 3s  RESET RESULT reset_cycles=6 checked_cycles=1877 scan_out=unchecked peak_min=checked errors=0 result=PASS
     scan-sim               PASS                 1s  SCAN RESULT chains=16 shifts=20527 errors=0 result=PASS
-    boundary               PASS               127s  boundary: 209 inputs and 116 outputs meet their boundary cells
-    boundary-selftest      PASS               275s  boundary selftest: every fault reported at its port, no other port's verdict changed (far reg_addr[0], second_load reg_addr[1], netlist_only reg_addr[2], extra_load reg_ack, slow reg_rdata[0], inout vec_ready)
+    boundary               PASS                80s  boundary: 209 inputs and 116 outputs meet their boundary cells
+    boundary-selftest      PASS               178s  boundary selftest: every fault reported at its port, no other port's verdict changed (far reg_addr[0], second_load reg_addr[1], netlist_only reg_addr[2], extra_load reg_ack, slow reg_rdata[0], inout vec_ready)
     eco2-equiv-selftest    PASS                41s  eco2 equivalence selftest: the inverted pin cell fails the proof with a counter-example
-    eco-equiv-counterexample PASS               215s  eco equivalence counter-example: the wrong read term differs at reg_rdata[15]
-    eco-equiv-selftest     PASS              1039s  eco equivalence selftest: the inverted height test fails the proof
-    handoff                FAIL              2684s  compare_models: no model func_ss/mikkeli_me_func_ss.lib
+    eco-equiv-counterexample PASS               243s  eco equivalence counter-example: the wrong read term differs at reg_rdata[15]
+    eco-equiv-selftest     PASS              1057s  eco equivalence selftest: the inverted height test fails the proof
+    handoff                PASS              3342s  handoff: views in build/handoff, their checks passed
+
+The scan simulation shows 1 s because the hand-off, started beside the own checks, had just run it
+for its scan-chain view on the same final netlist, and the row found that result. The
+``eco-equiv-selftest`` row passes because the bad patch fails the proof, as undecided (exit 2), not
+with a counter-example (What failed or went unchecked).
 
 The ECO
 -------
@@ -147,7 +150,8 @@ built the same final DEF.
 Figures
 -------
 
-Frozen figures of the configuration, from its sign-off in the release run (``frozen`` 5 of 5
+Frozen figures of the configuration, from its sign-off in the release run (run 11; run 10 gave the
+same; ``frozen`` 5 of 5
 unchanged: ports, pins, pin order, outline, placement; the 21 removals are the names under
 ``frozen.except``, each of which matched a change):
 
@@ -209,7 +213,7 @@ at 4 fF, and +106.3 ps and +66.4 ps at 50 fF (release 1.1: +158.5 and +49.5 ps a
 +103.9 ps at 50 fF).
 
 Before and after, from the sign-off of each release run (release 1.1: run 9, commit b2d5364;
-release 1.2: this run):
+release 1.2: run 11, whose figures equal run 10's):
 
 =========================================  ========================  ========================
 Figure                                     Release 1.1               Release 1.2
@@ -243,23 +247,32 @@ the own MBIST, reset and scan simulations, all passing.
 Verdict lines
 -------------
 
-Both are from signoff 1.6d:
+Both are from signoff 1.6d, in run 11:
 
-- ``make signoff``: ``SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt,
-  levels, faults``
-- ``--release``: ``SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (2,163 s, the second run; the first was killed by the out-of-memory killer after 10 checks)
+- ``make signoff``: ``SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+- ``--release``: ``SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (2,619 s, report release=true)
+
+Run 10 gave the same two lines; its ``make signoff`` had the failed hand-off row, and its release
+bars passed only at the second start (2,163 s).
 
 Hand-off
 --------
 
-After the fix, ``make handoff`` in the release clone (``f2c4e03``, the views of the release run)
-passed every check: the netlist (73,091 instances, the final netlist's 217,257 less 144,166 tap, fill
-and decap cells), the abstract (329 pins, 2,420,807 shapes on M1 to M9, 0 problems; its two bad
-inputs fail), the timing models of func, mbist, capture, shift and tap at SS and FF (worst
-differences from flat timing 0.719, 0.816 and 1.107 ps at SS and 0.386, 0.455 and 0.914 ps at FF, at
-4, 12 and 35 fF; the five bad inputs fail), the standalone SDCs of the five modes, the pin order
-(212 south and 115 west ports), the scan-chain definition that the scan simulation ran on, and the
-TAP map.
+In run 11 ``make handoff`` built every view from the new layout and passed every check: the netlist
+(73,091 instances, the final netlist's 217,257 less 144,166 tap, fill and decap cells), the abstract
+(329 pins, 2,420,807 shapes on M1 to M9, 0 problems; its two bad inputs fail), the timing models of
+func, mbist, capture, shift and tap at SS and FF (324 of 324 ports timed flat and in the model in
+every mode and corner; worst differences from flat timing 0.719, 0.816 and 1.108 ps at SS and
+0.386, 0.456 and 0.914 ps at FF, at 4, 12 and 35 fF; the five bad models and the untimed case
+fail), the standalone SDCs of the five modes, the pin order (212 south and 115 west ports), the
+scan-chain definition that the scan simulation ran on, and the TAP map. Of the 20 models, the 16
+of func, mbist, capture and tap are run 10's byte for byte; the four shift models gain 1,600 arcs
+over their ten timing sessions, and the 33,376 arcs that run 10's had are unchanged.
+
+Each model's table comes from a timer session with one corner loaded, as the corrected notes on
+writing a block's views ask, so the fast models carry the fast clock-to-output: ``tile_ready`` at
+3 fF in func reads 512.2 ps early and 651.9 ps late at SS, and 294.8 and 353.2 ps at FF. The views
+are written from constraints without a driving cell.
 
 The pin table (``mikkeli_me_pins.csv``), the scan-chain definition (``mikkeli_me_scan_chains.txt``)
 and the TAP map (``mikkeli_me_tap.csv``) are release 1.1's, byte for byte, and the PIN sections of
@@ -267,7 +280,7 @@ the abstract (329 pins) are the same text. The final scan-chain report of the la
 file as release 1.1's, since the ECO adds no flop.
 
 The late models of release 1.1 and release 1.2 at SS, each interface's worst pin (``make
-compare-models`` in the release clone; the tables are read at 20 ps on the clock pin, and the FF
+compare-models`` in the clone of run 11; the tables are read at 20 ps on the clock pin, and the FF
 rows are in the same report):
 
 =========  ====================================  =====================  =====================
@@ -281,15 +294,16 @@ register   clock to output at 4 / 50 fF          521.6 / 670.5 ps       537.4 / 
 register   output transition at 4 / 50 fF        72.3 / 463.5 ps        16.2 / 116.0 ps
 scan       input capacitance                     12.76 fF (scan_in)     0.79 fF (scan_in)
 scan       clock to output at 4 / 50 fF          608.8 / 733.4 ps       641.4 / 676.4 ps
-scan       output transition at 4 / 50 fF        226.9 / 677.2 ps       21.5 / 116.5 ps
+scan       output transition at 4 / 50 fF        226.9 / 677.2 ps       21.8 / 117.5 ps
 TAP        input capacitance                     1.01 fF (tdi)          0.98 fF (tdi)
 TAP        clock to output at 4 / 50 fF          240.8 / 390.9 ps       233.7 / 277.1 ps
 TAP        output transition at 4 / 50 fF        36.3 / 381.5 ps        15.3 / 114.8 ps
 =========  ====================================  =====================  =====================
 
-The pin cells add 15 to 33 ps of clock-to-output delay at 4 fF and save 58 to 114 ps at 50 fF. In
-both releases the shift models have no clock-to-output arc on ``scan_out[0]`` to ``[5]``, ``[14]``
-and ``[15]``.
+The pin cells add 15 to 33 ps of clock-to-output delay at 4 fF and save 58 to 114 ps at 50 fF.
+Release 1.1's shift models have no clock-to-output arc on ``scan_out[0]`` to ``[5]``, ``[14]`` and
+``[15]``, so its scan rows cover eight outputs; release 1.2's cover all sixteen (run 10's models,
+which lacked the same arcs, gave 21.5 and 116.5 ps for the scan transitions).
 
 The load up to which each output interface keeps its budget at SS, from ``make output-load-reach``
 on the development build (the same final DEF) and on release 1.1's layout (4, 50, 100, 200 and
@@ -307,6 +321,62 @@ tap        over 400 fF        143 fF (1.1: 42)      184 fF (1.1: 92)          14
 That run resolved the budgets against a register 10 ps (streams) and 4 ps (register port) earlier
 than the sign-off's at 4 fF, so the crossings can lie some 10 fF off.
 
+Timing models in shift mode
+---------------------------
+
+Cause: in shift mode ``scan_en`` holds the test enable of all 39 integrated clock gates at 1, so
+every gated clock runs. OpenSTA, which writes the models' tables (``openroad``) and times them
+(``sta``), passes no rising edge through a clock gate whose enable or test enable is held at 1 by
+case analysis, and leaves every register behind such a gate untimed. In shift mode the flat timing
+therefore found no path from ``scan_in[0]`` to ``[6]`` and ``[15]``, whose chains begin behind a gate
+(chain 0 starts on ``u_xform.tile_hold[47]`` under ``u_xform.u_tile_hold_gate``), nor to
+``scan_out[0]`` to ``[5]``, ``[14]`` and ``[15]``. The shift models of releases 1.0, 1.0.1 and 1.1,
+and those of run 10, had no arc on those 16 ports, and the model check passed them, since the flat
+timing it compares against had the same gap. The release comparison had counted the outputs without
+an arc since release 1.1's record; the inputs had not been noticed. The router's own timer times
+those registers (``scan_in[0]`` reached ``tile_hold[47]`` in the shift constraints there), so the
+layout's repair and the ECO's port-path tables were not affected.
+
+Fix (``6a25144``): ``flow/clock_gate_cases.tcl`` sets each clock-gate enable pin that the mode's case
+analysis holds at 1 to don't-care (``set_logic_dc``), so the clock passes on the gate's own
+CLK-to-GCLK arc; the registers' own scan enables keep the mode's value. The models' flat timing and
+the model check's flat side call it after the mode's case analysis, and so does
+``make output-load-reach``. In the shift sessions it releases 39 pins, and none in the other modes.
+The model check now also fails a mode in which any port but ``clk``, ``tck`` and ``scan_en`` lacks
+setup and hold or late and early clock-to-output arcs, flat or in the model. On run 10's views it
+fails ``shift_ss`` naming the 16 ports; its new selftest case takes every arc of ``scan_in[0]`` and
+``scan_out[14]`` out of the shift mode's flat and model arcs and must fail naming both, which it
+does. In run 11 every mode at both corners times 324 of 324 ports. At SS ``scan_in[0]`` needs
+138.3 ps of hold after the clock at the pin (rising data, 20 ps transitions) and ``scan_out[14]``
+has the scan interface's largest output transition, 117.5 ps at 50 fF.
+
+``make output-load-reach`` on the development build with the fix gave the same table as before (the
+scan budget holds beyond 400 fF, and the output transition limit binds at 137 fF).
+
+After the release: the hand-off SDC check and README
+---------------------------------------------------
+
+Run 11's hand-off log showed two more faults of the hand-off's own scripts, fixed in ``9d54e7b``
+after the release commit. Neither changes a view's content except the hand-off README.
+
+- The standalone-SDC check runs OpenSTA too, so in shift mode it timed only 311 of the 327 ports
+  and read hold at FF as +7.971 ps where the sign-off reads +7.647 ps: the sign-off's worst shift
+  hold path lies behind a gate. The check now releases the held gates as the models' timing does,
+  and fails a mode whose SDC leaves any port untimed for setup. A new selftest case appends a false
+  path from ``tile_valid`` to the func SDC, times that SDC as both the original and the standalone
+  one, and must fail with 326 ports timed.
+- The hand-off README said of the GDS "It is not the file that the last sign-off run (PASS)
+  checked": it looked the GDS up in the sign-off report under ``build/final``'s name, which the ECO
+  releases do not sign off. The hand-off GDS is the signed-off file (SHA-256 ``d6437a52...`` in
+  both). The name now follows ``HANDOFF_GDS``. Release 1.1's README has the same false sentence.
+
+Both were run on run 11's views, in a scratch clone of ``9d54e7b`` whose build folder held copies of
+run 11's hand-off folder and links to its layout and sign-off: ``make check-handoff-sdc`` passed in
+all five modes (327 of 327 ports timed for setup in each, shift hold at FF +7.647 ps against the
+sign-off's +7.647 ps), ``make check-handoff-sdc-selftest`` failed both bad SDCs as it must, and the
+README, rebuilt, says "The last sign-off run (PASS) checked this file." ``make handoff`` as a whole
+was not run again at ``9d54e7b``.
+
 What failed or went unchecked
 -----------------------------
 
@@ -319,15 +389,16 @@ What failed or went unchecked
   (-22 against a neighbour of -23) and appear only at FLOOR 87 and 88.
 - The first ECO's compare-sense bad patch still ends undecided (exit 2) after about 17 minutes,
   not with a counter-example; the read-term bad patch is refuted with one.
-- DRC: five draws on release 1.2's layout (the default and seeds 7 to 10), not seven; 343 of the
-  630 windows count as checked and 287 stay unchecked (``runs/2026-12-21-drc-draws.rst``).
+- DRC: seven draws on release 1.2's layout (the default and seeds 7 to 12); 367 of the 630
+  windows count as checked (325 drawn on it, 42 unchanged from an earlier layout's passed draw) and
+  263 stay unchecked, 17 of them in the south row (``runs/2026-12-21-drc-draws.rst``).
 - ``files.synth`` of the configuration is the ECO's patched netlist, as for release 1.1; the
   sign-off's equiv compares the final netlist with it.
 - The register-port cone reads -4.6 ps at placement, before the route stage's repair, and +23.0 ps
   on the extracted wires. vec_ready read -0.8 ps at global route with every cell of its path already
   in the fast flavour, and +44.6 ps extracted.
-- In the shift models of both releases 8 of the 16 ``scan_out`` bits have no clock-to-output arc;
-  this was noticed by the comparison script and not looked into.
+- Release 1.1's (and 1.0.1's) shift models keep their gap: no arc on 16 scan ports. Those releases
+  were not rebuilt, so a chip on release 1.1 gets no model timing for those ports in shift.
 - ``make signoff RELEASE=1.1`` and ``RELEASE=1.0.1`` were not run; every release 1.2 run builds both
   layouts and checks their checksums.
 - Hold at FF is +7.6 ps, below the flow's 10 ps repair margin, on a scan shift path inside the FFT

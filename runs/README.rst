@@ -56,6 +56,12 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-21   f2c4e03   release bars, again   --release, PASS        +27.4 ps    0        +7.6 ps   0          0, 0    11,937.7   release 1.2, --release
 12-21   f2c4e03   hand-off again        make handoff, PASS     \-          \-       \-        \-         \-      11,937.7   release 1.2, after the fix
 12-21   485d80a   DRC seeds 7 to 10     drc only, PASS         \-          \-       \-        \-         \-, 0   11,937.7   DRC over further windows
+12-22   6a25144   sign-off run 11       sign-off, PASS;        +27.4 ps    0        +7.6 ps   0          0, 0    11,937.7   release 1.2
+                                        no failed row
+12-22   6a25144   release bars          --release, PASS        +27.4 ps    0        +7.6 ps   0          0, 0    11,937.7   release 1.2, --release
+12-22   9d54e7b   hand-off SDC check    check-handoff-sdc,     \-          \-       \-        \-         \-      11,937.7   release 1.2, after the release
+                  on run 11's views     PASS
+12-22   (dev)     DRC seeds 11, 12      drc only, PASS         \-          \-       \-        \-         \-, 0   11,937.7   DRC over further windows
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
@@ -64,5 +70,5 @@ checkout, run 6 the release 1.0 run and run 7 the release 1.0.1 run. The ECO dev
 sign-off of the first ECO layout on a copy of the released build (frozen and equiv failed, see the
 release 1.1 record), run 8 the first ``make signoff`` of release 1.1 from a fresh clone, and run 9
 the release 1.1 run. The boundary ECO's trials ran on a copy of release 1.1's build; run 10 is the
-release 1.2 run. The release 1.0 rebuild ran
+first release 1.2 run, whose hand-off row failed, and run 11 the release 1.2 run. The release 1.0 rebuild ran
 ``make final`` alone on a fresh clone of that release, to compare its final DEF with run 7's.

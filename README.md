@@ -31,44 +31,44 @@ first and last cells that they now drive or take over.
 
 ## Targets and results
 
-Figures are from the release 1.2 run (sign-off run 10, commit 485d80a) unless the row
+Figures are from the release 1.2 run (sign-off run 11, commit 6a25144) unless the row
 names another run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Whole sign-off of the boundary-cell configuration, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release run | 485d80a |
-| Release bars of the sign-off | nothing open | `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` (second run; the first was killed by the out-of-memory killer) | release run, `--release` | 485d80a |
-| Frozen start: ports, pins, pin order, outline, placement of release 1.1 | unchanged | 5 of 5 unchanged, the 21 removed port buffers named under `frozen.except`; 164 cells added, 21 removed, 1 changed in place, 0 moved, 330 nets rerouted | release run | 485d80a |
-| Cells added by the ECO, hold buffers included | at most 700 | 164 (no hold buffer was needed) | release run | 485d80a |
-| Boundary rule at the 325 signal ports | every port | 325 of 325; worst output transition at 50 fF 117.6 ps (`scan_out[14]`; release 1.1: 681.7 ps and 164 ports failing); `clk` 1.2 um and `tck` 71.3 um from their first cells | own boundary check | 485d80a |
-| Register port's cone, setup at SS (`reg_addr` into `reg_rdata`) | 0 ps or more | +23.0 ps on the extracted wires (release 1.1: +18.8 ps); -4.6 ps at placement before the route stage's repair (+15.5 ps) | `make eco2-timing` in the release run | 485d80a |
-| Setup, every mode, slow corner | 0 ps or more | +27.4 ps (func, mbist, capture, tap), +713.8 ps (shift) | release run | 485d80a |
-| Hold, every mode, fast corner | 0 ps or more | +7.6 ps | release run | 485d80a |
-| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.07%, VSS 1.91% | release run | 485d80a |
-| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 485d80a |
-| Vector stream | equal to release 1.1's | 11 of the 12 runs' vector checksums equal release 1.1's; peak_min holds four more cases | bench of each release, test plan | 485d80a |
-| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um, unchanged | release run | 485d80a |
-| Bench runs | all pass, under 40 s | 12 of 12 | release run | 485d80a |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 19 of 20 in control; the same two survivors as release 1.0.1, argued in `tb/pending` and the test plan | release run, default draw | 485d80a |
-| RTL coverage | 90% of lines and branches | 97.7% lines, 95.2% branches | release run | 485d80a |
-| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 67,498 in the synthesis of the patched RTL, as release 1.1 | own cell count | 485d80a |
-| Routed utilization and outline | 53% at 1.4:1 | 52.81% in the unchanged 290.68 x 207.63 um die | own routed-area check | 485d80a |
-| Clock at the registers, slow corner | port skew at most 47 ps | mean 315.7 ps, skew 19.6 ps, port skew 7.2 ps | release run | 485d80a |
-| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,062 to 1,079 cells (spread 1.6%), 39 lockups, 20,527 shifts without an error on the final netlist; chain definition equal to release 1.1's | own scan simulation | 485d80a |
-| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 16 of 16 runs on the final netlist | own MBIST simulation | 485d80a |
-| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist with the PEAK_MIN read, 1,877 cycles checked | own reset simulation | 485d80a |
-| SLVT share | at most 25% of cells | 0% | own SLVT check | 485d80a |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 485d80a |
-| DRC over further windows | no judged marker | release 1.2's layout: 0 judged markers in five draws (the default and seeds 7 to 10); 343 of 630 windows checked by content, 295 drawn on it and 48 unchanged from release 1.1 or 1.0.1 | `runs/2026-12-21-drc-draws.rst` | 485d80a |
-| Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | 485d80a |
-| Hand-off views | every view built and checked | every view built in the release run; every check passed in `make handoff` after the fix of a make-name clash (f2c4e03), the timing-model check having failed on it in the run: models of all five modes at SS and FF within 2 ps of flat timing (worst 0.72, 0.82 and 1.11 ps at 4, 12 and 35 fF), abstract 0 problems; pin table, abstract pins, scan-chain definition and TAP map equal release 1.1's byte for byte | `make handoff` in the release run | 485d80a |
+| Whole sign-off of the boundary-cell configuration, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release run | 6a25144 |
+| Release bars of the sign-off | nothing open | `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` (2,619 s, report release=true), run alone after `make signoff` | release run, `--release` | 6a25144 |
+| Frozen start: ports, pins, pin order, outline, placement of release 1.1 | unchanged | 5 of 5 unchanged, the 21 removed port buffers named under `frozen.except`; 164 cells added, 21 removed, 1 changed in place, 0 moved, 330 nets rerouted | release run | 6a25144 |
+| Cells added by the ECO, hold buffers included | at most 700 | 164 (no hold buffer was needed) | release run | 6a25144 |
+| Boundary rule at the 325 signal ports | every port | 325 of 325; worst output transition at 50 fF 117.6 ps (`scan_out[14]`; release 1.1: 681.7 ps and 164 ports failing); `clk` 1.2 um and `tck` 71.3 um from their first cells | own boundary check | 6a25144 |
+| Register port's cone, setup at SS (`reg_addr` into `reg_rdata`) | 0 ps or more | +23.0 ps on the extracted wires (release 1.1: +18.8 ps); -4.6 ps at placement before the route stage's repair (+15.5 ps) | `make eco2-timing` in the release run | 6a25144 |
+| Setup, every mode, slow corner | 0 ps or more | +27.4 ps (func, mbist, capture, tap), +713.8 ps (shift) | release run | 6a25144 |
+| Hold, every mode, fast corner | 0 ps or more | +7.6 ps | release run | 6a25144 |
+| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.07%, VSS 1.91% | release run | 6a25144 |
+| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 6a25144 |
+| Vector stream | equal to release 1.1's | 11 of the 12 runs' vector checksums equal release 1.1's; peak_min holds four more cases | bench of each release, test plan | 6a25144 |
+| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um, unchanged | release run | 6a25144 |
+| Bench runs | all pass, under 40 s | 12 of 12 | release run | 6a25144 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 19 of 20 in control; the same two survivors as release 1.0.1, argued in `tb/pending` and the test plan | release run, default draw | 6a25144 |
+| RTL coverage | 90% of lines and branches | 97.7% lines, 95.2% branches | release run | 6a25144 |
+| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 67,498 in the synthesis of the patched RTL, as release 1.1 | own cell count | 6a25144 |
+| Routed utilization and outline | 53% at 1.4:1 | 52.81% in the unchanged 290.68 x 207.63 um die | own routed-area check | 6a25144 |
+| Clock at the registers, slow corner | port skew at most 47 ps | mean 315.7 ps, skew 19.6 ps, port skew 7.2 ps | release run | 6a25144 |
+| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,062 to 1,079 cells (spread 1.6%), 39 lockups, 20,527 shifts without an error on the final netlist; chain definition equal to release 1.1's | own scan simulation | 6a25144 |
+| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 16 of 16 runs on the final netlist | own MBIST simulation | 6a25144 |
+| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist with the PEAK_MIN read, 1,877 cycles checked | own reset simulation | 6a25144 |
+| SLVT share | at most 25% of cells | 0% | own SLVT check | 6a25144 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 6a25144 |
+| DRC over further windows | no judged marker | release 1.2's layout: 0 judged markers in seven draws (the default and seeds 7 to 12); 367 of 630 windows checked by content, 325 drawn on it and 42 unchanged from release 1.1 or 1.0.1; 263 unchecked | `runs/2026-12-21-drc-draws.rst` | 6a25144 |
+| Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | 6a25144 |
+| Hand-off views | every view built and checked | every view built and every check passed in the run: models of all five modes at SS and FF time 324 of 324 ports and lie within 2 ps of flat timing (worst 0.72, 0.82 and 1.11 ps at 4, 12 and 35 fF), abstract 0 problems; pin table, abstract pins, scan-chain definition and TAP map equal release 1.1's byte for byte | `make handoff` in the release run | 6a25144 |
 
 Records of the runs and the table of runs are in `runs/`. The statement of work asks for one flat
 block, so timing across levels of a hierarchy does not apply: there is one level.
 
 ## Release 1.2
 
-The release commit is 485d80a. Release 1.2 puts a boundary cell at every signal port of the
+The release commit is 6a25144. Release 1.2 puts a boundary cell at every signal port of the
 placed and routed block of release 1.1 by a second ECO (`eco/eco2.mk`,
 `runs/2026-12-21-release-1.2.rst`). The function does not change: the ECO's netlist is proven equal
 to release 1.1's final netlist, scan included, before any layout work.
@@ -82,18 +82,22 @@ buffers were removed where a pin cell took over their wire and loads or their pl
 path. The integration notes no longer ask the chip to buffer the block's outputs, and give the load
 up to which each output interface keeps its budget.
 
-The release run was one `make signoff` on a fresh clone of 485d80a with an empty build folder,
-eight threads and an empty home folder (sign-off run 10). It built release 1.0.1's layout and
+The release run was one `make signoff` on a fresh clone of 6a25144 with an empty build folder,
+eight threads and an empty home folder (sign-off run 11). It built release 1.0.1's layout and
 release 1.1's, each checked against its release's SHA-256, ran the second ECO on release 1.1's
 final database, the whole sign-off of `signoff/mikkeli_me_eco2.toml` with `frozen` judged, the own
 checks on the new final netlist and layout, the boundary check with its faults, the ECOs' bad
-patches, and `make handoff` for the new layout; then
-`signoff run signoff/mikkeli_me_eco2.toml --release` on that layout. `make signoff` exited after 7,329 s with one failed row, the hand-off: its timing-model check ran
-the new release-comparison script in place of its own, because `flow/handoff_compare.mk` defined a
-make function of the same name. The sign-off command (3,599 s) and every own check passed, and so
-did every other hand-off check. Commit f2c4e03 renames the function and changes no input of the
-layout or the views; with it checked out in the same clone, `make handoff` passed every check of
-the views that the release run had built. The release bars, started beside the own checks and the hand-off, were killed by the machine's out-of-memory killer after 10 checks had passed; run again alone on the same layout in the same clone (then at f2c4e03), they gave `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` in 2,163 s.
+patches, and `make handoff` for the new layout. It exited 0 after 6,657 s with no failed row. Then,
+alone on that layout, `signoff run signoff/mikkeli_me_eco2.toml --release` gave `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` in 2,619 s.
+
+The first release run (sign-off run 10, 485d80a) ended its `make signoff` with the hand-off row
+failed, for a clash of make function names (fixed in f2c4e03), and its release bars were killed by
+the out-of-memory killer when started beside the hand-off (they passed when run again alone).
+Between the runs, 6a25144 also gave the shift-mode timing models the arcs that every earlier
+release lacked on 16 scan ports: OpenSTA passes no clock edge through a clock gate held open by
+`scan_en`, so the registers behind the gates went untimed in the models' flat timing
+(`flow/clock_gate_cases.tcl`; the model check now fails any port left without arcs). The record
+is `runs/2026-12-21-release-1.2.rst`.
 
 | Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
@@ -110,39 +114,43 @@ The cone's figures are the flow's own timing under the func constraints with der
 flow's layout constraints. The table of port paths per interface, before and after, is in the
 record.
 
-The hand-off views of release 1.2 come from the new layout, each with its check: the netlist, the abstract (329 pins, 0 problems, its two bad inputs failing), the timing models of
-all five modes at SS and FF (worst 0.72, 0.82 and 1.11 ps from flat timing at 4, 12 and 35 fF), the
-standalone SDCs, the pin order, the scan-chain definition and the TAP map, each passing in the run
-of `make handoff` after the fix. The pin
-table and the abstract's PIN sections are release 1.1's byte for byte, and so are the scan-chain
-definition and the TAP map. In the models the outputs' transition at 50 fF at SS fell from up to 584 ps (streams), 463 ps
-(register port), 677 ps (scan) and 382 ps (TAP) to 114 to 117 ps, the clock-to-output delay at
-50 fF by 57 to 114 ps, while at 4 fF it grew by 15 to 33 ps; the largest input capacitance fell on
-every interface (`make compare-models`, table in the record).
+The hand-off views of release 1.2 come from the new layout, each with its check passing in the
+release run: the netlist, the abstract (329 pins, 0 problems, its two bad inputs failing), the
+timing models of all five modes at SS and FF (324 of 324 ports timed in each; worst 0.72, 0.82 and
+1.11 ps from flat timing at 4, 12 and 35 fF), the standalone SDCs, the pin order, the scan-chain
+definition and the TAP map. The pin table and the abstract's PIN sections are release 1.1's byte
+for byte, and so are the scan-chain definition and the TAP map. In the models the outputs'
+transition at 50 fF at SS fell from up to 584 ps (streams), 463 ps (register port), 677 ps (scan)
+and 382 ps (TAP) to 114.8 to 117.5 ps, the clock-to-output delay at 50 fF by 57 to 114 ps, while at
+4 fF it grew by 15 to 33 ps; the largest input capacitance fell on every interface (`make
+compare-models`, table in the record). Release 1.1's scan figures cover the eight outputs that its
+shift models time.
 
-Signed off: the whole sign-off of the boundary-cell configuration with its frozen start (SIGNOFF PASS in
-every mode at SS, TT and FF) and with the release bars, every own check of the new layout and final netlist
-(cell count, SLVT share, routed utilization, clock tree, floorplan, pin and scan targets, the
-boundary rule with its faults, the scan shift through all 16 chains, MBIST on all 14 macros, the
-four-state reset run with the PEAK_MIN read), the ECOs' bad patches, and every hand-off view with
-its check (after the fix of the make function, in the release clone).
+Signed off: the whole sign-off of the boundary-cell configuration with its frozen start (SIGNOFF
+PASS in every mode at SS, TT and FF) and with the release bars, every own check of the new layout
+and final netlist (cell count, SLVT share, routed utilization, clock tree, floorplan, pin and scan
+targets, the boundary rule with its faults, the scan shift through all 16 chains, MBIST on all 14
+macros, the four-state reset run with the PEAK_MIN read), the ECOs' bad patches, and every hand-off
+view with its check, all in the one release run.
 
 Open:
 
-- `make signoff` of the release run ended with the hand-off row failed, for the clash of make
-  names above; the views' checks passed when rerun after the fix, but not within that one call.
-- DRC: five draws on the new layout (the default and seeds 7 to 10) instead of seven; 343 of 630
-  windows count as checked (295 drawn on it, 48 unchanged from a window drawn on an earlier
-  layout), and 287 stay unchecked, most of the south row among them
-  (`runs/2026-12-21-drc-draws.rst`).
+- DRC: seven draws on the new layout (the default and seeds 7 to 12); 367 of 630 windows count as
+  checked (325 drawn on it, 42 unchanged from a window drawn on an earlier layout), and 263 stay
+  unchecked, 17 of the 30 in the south row among them (`runs/2026-12-21-drc-draws.rst`).
 - The bench brackets the PEAK_MIN sampling edge to 28 edges, since the specification leaves the
   hand-over latency between passes open; the negative-threshold case is one block of made-up
   pictures with shallow negative maxima.
 - The first ECO's compare-sense bad patch still ends undecided; the read-term bad patch is refuted.
 - The register-port cone reads -4.6 ps at placement, before the route stage's repair, and +23.0 ps
   extracted.
-- In the shift models of both releases eight `scan_out` bits have no clock-to-output arc; noticed,
-  not looked into.
+- The shift models of releases 1.0 to 1.1 keep their gap on 16 scan ports, and release 1.1's
+  hand-off README wrongly says its GDS is not the signed-off file; those releases were not rebuilt.
+- After the release commit, 9d54e7b made the standalone-SDC check release the same clock gates
+  (it had timed 311 of 327 ports in shift mode) and fixed the hand-off README's GDS sentence, which
+  said the GDS was not the signed-off file. Both were run on the release run's views; `make
+  handoff` as a whole was not rerun at 9d54e7b, so the release's own README keeps the false
+  sentence.
 - `make signoff RELEASE=1.1` and `RELEASE=1.0.1` were not run; every release 1.2 run builds both
   layouts and checks their checksums. The open items of release 1.1 stand.
 
