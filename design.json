@@ -78,7 +78,9 @@
       "+test=bist",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=regs"
+      "+test=regs",
+      "+test=peak_min",
+      "+test=peak_min_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,6 +3,8 @@
 Usage: python3 model/gen_cases.py [OUTDIR]   (default tests/cases)
 Each case folder holds beats.hex, vectors.hex and case.hex, in the format the
 bench reads; the files are generated and committed together with this script.
+case.hex has six lines, and three more for each PEAK_MIN write when a case sets
+the peak threshold.
 Every case has its own random generator, so a change to one case leaves the
 others as they are, and each case is checked for what it is meant to show
 before it is written.
@@ -20,6 +22,7 @@ import mikkeli_model as model  # noqa: E402
 DEFAULT_FLOOR = 0x100
 NO_WRITE = 0xFFFFFFFF
 FLOOR_ABOVE_ALL = 0x7FFFFFFF
+PEAK_MIN_RESET_WORD = 0x00008000
 
 TAG_FRAME_START = 1 << 11
 TAG_LAST_COLUMN = 1 << 12
@@ -89,6 +92,109 @@ def own_candidates(blocks, floor):
     return [model.fit(model.pick_peaks(model.surface(tile_a, tile_b, floor))) for _, tile_a, tile_b in blocks]
 
 
+# Surfaces by content, since the threshold cases run the same blocks under several thresholds
+surfaces = {}
+
+
+def block_surface(tile_a, tile_b, floor):
+    key = (np.asarray(tile_a).tobytes(), np.asarray(tile_b).tobytes(), floor)
+    if key not in surfaces:
+        surfaces[key] = model.surface(tile_a, tile_b, floor)
+    return surfaces[key]
+
+
+def block_peaks(block, floor=DEFAULT_FLOOR, peak_min=model.PEAK_MIN_RESET):
+    _, tile_a, tile_b = block
+    return model.pick_peaks(block_surface(tile_a, tile_b, floor), peak_min)
+
+
+def segment_words(segment, settings):
+    """Words of one segment, each block with the (FLOOR, PEAK_MIN) that it sampled."""
+    owns = [model.fit(block_peaks(block, floor, peak_min)) for block, (floor, peak_min) in zip(segment, settings)]
+    return block_words(segment, owns, model.CandidateStore())
+
+
+# PEAK_MIN writes while blocks stream. With the source always valid and vec_ready always 1, a block
+# sends its words in 1,024 consecutive cycles, and the next block's forward column pass of tile B
+# begins 9,192 to 10,312 cycles after its last word and that block's inverse column pass, where the
+# picker reads the sampled copy, 18,402 to 18,962 cycles after it (RTL, workload case). A write must
+# land at least 2,000 cycles away from these edges, so that the block that takes it is certain.
+NEXT_SAMPLE_CYCLES = (9192, 10312)
+NEXT_PICK_CYCLES = (18402, 18962)
+EDGE_MARGIN = 2000
+
+Write = collections.namedtuple("Write", "word after_words delay")
+
+# A write with no word count is placed from the first pass of block 0, which begins only once all its
+# beats are in. The bench reads STATUS back to back, so bit 0 shows the pass at the first read whose
+# edge 0 lies one or two edges after the pass began, and the delay counts from that edge. Block 0
+# samples three passes of 4,096 cycles and two dependent hand-overs later. A hand-over costs at least
+# 68 cycles (4 to read, 63 through the engine's delay lines of 16, 4 and 1, 1 to write). Four equal
+# hand-overs and the normalizer's 13 cycles fit in the 340 cycles by which a block exceeds its 24,576
+# cycles of passes, so a hand-over costs at most 81. Block 0 therefore samples 12,422 to 12,449
+# cycles after that edge, and an edge that is also the transfer edge of a write leaves the write to
+# block 1.
+PASS_CYCLES = 4096
+HANDOVER_CYCLES = (68, 81)
+FIRST_SAMPLE_CYCLES = (3 * PASS_CYCLES + 2 * HANDOVER_CYCLES[0] - 2, 3 * PASS_CYCLES + 2 * HANDOVER_CYCLES[1] - 1)
+
+
+def sampling_block(write):
+    """First block of the case that samples a write issued once word after_words has been taken and
+    delay cycles more have passed, or delay cycles after the read that shows block 0's first pass"""
+    if write.after_words == 0:
+        if write.delay < FIRST_SAMPLE_CYCLES[0]:
+            return 0
+        if write.delay >= FIRST_SAMPLE_CYCLES[1]:
+            return 1
+        raise SystemExit("a write %d cycles after the first pass is seen may meet block 0's sampling edge"
+                         % write.delay)
+    if write.after_words < 0:
+        raise SystemExit("a write during traffic must follow a taken word")
+    block = (write.after_words - 1) // 1024
+    since_last_word = write.delay - (1024 - write.after_words % 1024) % 1024
+    if since_last_word < NEXT_SAMPLE_CYCLES[0] - EDGE_MARGIN:
+        return block + 1
+    if NEXT_SAMPLE_CYCLES[1] + EDGE_MARGIN <= since_last_word <= NEXT_PICK_CYCLES[0] - EDGE_MARGIN:
+        return block + 2
+    raise SystemExit("a write %d cycles after block %d's last word lands too close to a sampling edge"
+                     % (since_last_word, block))
+
+
+def block_settings(segments, floor, write_floor, peak_min, writes, reset_between):
+    """(FLOOR, PEAK_MIN) that each block samples. The bench writes FLOOR and PEAK_MIN before the
+    traffic, and after a core reset between the segments it writes FLOOR again but not PEAK_MIN."""
+    registers = model.SetupRegisters()
+    if write_floor:
+        registers.write_floor(floor)
+    elif floor != model.FLOOR_RESET:
+        raise SystemExit("a FLOOR other than the reset value must be written")
+    if peak_min is not None:
+        registers.write_peak_min(peak_min)
+    if writes and len(segments) > 1:
+        raise SystemExit("PEAK_MIN writes during traffic need a case of one segment")
+    takes = collections.defaultdict(list)
+    for write in writes:
+        takes[sampling_block(write)].append(write.word)
+    settings = []
+    block = 0
+    for number, segment in enumerate(segments):
+        if number == 1 and reset_between:
+            registers.reset()
+            if write_floor:
+                registers.write_floor(floor)
+        segment_settings = []
+        for _ in segment:
+            for word in takes.pop(block, []):
+                registers.write_peak_min(word)
+            segment_settings.append(registers.sample())
+            block += 1
+        settings.append(segment_settings)
+    if takes:
+        raise SystemExit("a PEAK_MIN write lands after the last block")
+    return settings
+
+
 def block_words(blocks, owns, store):
     """The vector words of blocks whose own candidates are known, as process_block gives them."""
     words = []
@@ -150,6 +256,39 @@ class LeftAtColumnZero(model.CandidateStore):
         return cands
 
 
+# Scenes for the threshold cases: a pan and, at the center of each block, an object of its own
+# motion, which give each block two motion peaks well above its other peaks
+
+OBJECT_MOTIONS = [(-6, 5), (7, 6), (-9, -4), (5, 8)]
+
+
+def motion_blocks(rng, columns, rows, pan=(4, -3)):
+    objects = [(44 + 32 * column, 42 + 32 * row, 26) + OBJECT_MOTIONS[(row * columns + column) % 4]
+               for row in range(rows) for column in range(columns)]
+    prev, cur = scene(rng, columns, rows, pan, objects=objects)
+    return frame_blocks(prev, cur, columns, rows)
+
+
+# Tiles for a surface with negative local maxima. A is bright along its border and B in its middle,
+# so the two tiles' low frequencies have opposite signs and the surface is a hollow around zero.
+
+def hollow_tiles():
+    y, x = np.mgrid[0:64, 0:64]
+
+    def wave(position, centre):
+        return np.cos(2 * np.pi * (position - centre) / 64)
+
+    border = np.maximum(1 + wave(x, -1), 1 + wave(y, -1)) / 2
+    middle = np.minimum(1 - wave(x, 1), 1 - wave(y, -2)) / 2
+    return np.rint(255 * border ** 4).astype(np.int64), np.rint(255 * middle ** 2).astype(np.int64)
+
+
+def changed_words(words, other):
+    """Words that differ, block by block"""
+    return [sum(a != b for a, b in zip(words[first:first + 1024], other[first:first + 1024]))
+            for first in range(0, len(words), 1024)]
+
+
 def unpack(word):
     def signed9(value):
         return value - 512 if value & 256 else value
@@ -166,33 +305,40 @@ def require(condition, case, what):
         raise SystemExit("case %s no longer shows %s; change its scene" % (case, what))
 
 
-def write_case(outdir, name, segments, floor=DEFAULT_FLOOR, write_floor=False):
+def write_case(outdir, name, segments, floor=DEFAULT_FLOOR, write_floor=False, peak_min=None, writes=(),
+               reset_between=False):
     path = os.path.join(outdir, name)
     os.makedirs(path, exist_ok=True)
+    settings = block_settings(segments, floor, write_floor, peak_min, writes, reset_between)
     beat_lines = []
     vector_lines = []
     split_beat = None
     split_vector = None
     blocks = 0
-    for number, segment in enumerate(segments):
+    for number, (segment, segment_settings) in enumerate(zip(segments, settings)):
         if number == 1:
             split_beat = len(beat_lines)
             split_vector = len(vector_lines)
         for tag, tile_a, tile_b in segment:
             beat_lines += beats(tag, tile_a, tile_b)
-        owns = own_candidates(segment, floor)
-        vector_lines += ["%016x" % w for w in block_words(segment, owns, model.CandidateStore())]
+        vector_lines += ["%016x" % w for w in segment_words(segment, segment_settings)]
         blocks += len(segment)
     if split_beat is None:
         split_beat = len(beat_lines)
         split_vector = len(vector_lines)
     header = [len(beat_lines), len(vector_lines), floor if write_floor else NO_WRITE,
               split_beat, split_vector, blocks]
+    if peak_min is not None or writes:
+        header += [NO_WRITE if peak_min is None else peak_min, len(writes)]
+        for write in writes:
+            if write.word == NO_WRITE:
+                raise SystemExit("FFFFFFFF marks no write and cannot be written")
+            header += [write.word, write.after_words, write.delay]
     for file_name, lines in (("beats.hex", beat_lines), ("vectors.hex", vector_lines),
                              ("case.hex", ["%08x" % h for h in header])):
         with open(os.path.join(path, file_name), "w") as f:
             f.write("\n".join([HEADER] + lines) + "\n")
-    print("%-10s %3d blocks %6d beats %6d vectors" % (name, blocks, len(beat_lines), len(vector_lines)))
+    print("%-13s %3d blocks %6d beats %6d vectors" % (name, blocks, len(beat_lines), len(vector_lines)))
     return [int(line, 16) for line in vector_lines]
 
 
@@ -318,6 +464,131 @@ def main():
     require(all((v["vx"], v["vy"], v["index"]) == (0, 0, 0) for block in blocks for v in block),
             "floor", "zero vectors with FLOOR above every bin")
     require(all(any(v["error"] for v in block) for block in blocks), "floor", "errors of unmoved pictures")
+
+    threshold_cases(outdir)
+
+
+def threshold_cases(outdir):
+    reset = model.PEAK_MIN_RESET
+
+    def settings(blocks, peak_min):
+        return [(DEFAULT_FLOOR, peak_min)] * len(blocks)
+
+    def peaks(block, peak_min=reset):
+        return [p["value"] for p in block_peaks(block, DEFAULT_FLOOR, peak_min)]
+
+    # Some peaks removed: 1,100 lies between the two motion peaks and the others in every block
+    some_threshold = 1100
+    rng = np.random.default_rng(20261235)
+    blocks = motion_blocks(rng, 3, 1)
+    for block in blocks:
+        print("peak_some     block %d peaks %s" % (block[0] & 63, peaks(block)))
+    words = write_case(outdir, "peak_some", [blocks], peak_min=some_threshold)
+    at_reset = segment_words(blocks, settings(blocks, reset))
+    require(all(len(peaks(block, some_threshold)) == 2 and len(peaks(block)) == 4 for block in blocks),
+            "peak_some", "two of four peaks kept in every block")
+    require(min(changed_words(words, at_reset)) >= 32, "peak_some", "changed words in every block")
+
+    # A negative threshold under every peak, compared as a signed number. Taken unsigned it would remove
+    # every peak, and taken by magnitude it would act as peak_some.
+    negative_word = -some_threshold & 0xFFFFFFFF
+    words = write_case(outdir, "peak_negative", [blocks], peak_min=negative_word)
+    require(words == at_reset, "peak_negative", "the words of the reset value")
+    for wrong in (negative_word & 0xFFFF, some_threshold):
+        require(min(changed_words(words, segment_words(blocks, settings(blocks, wrong)))) >= 32,
+                "peak_negative", "changed words with the threshold read as %d" % wrong)
+
+    # A threshold equal to a peak's sample keeps that peak: block 1's object peak, one more removes it
+    rng = np.random.default_rng(20261239)
+    blocks = motion_blocks(rng, 3, 1)
+    equal_threshold = peaks(blocks[1])[1]
+    for block in blocks:
+        print("peak_equal    block %d peaks %s" % (block[0] & 63, peaks(block)))
+    words = write_case(outdir, "peak_equal", [blocks], peak_min=equal_threshold)
+    require(equal_threshold in peaks(blocks[1], equal_threshold), "peak_equal", "the equal peak kept")
+    one_more = segment_words(blocks, settings(blocks, equal_threshold + 1))
+    require(changed_words(words, one_more)[1] >= 32, "peak_equal", "changed words with the threshold one higher")
+
+    # Every peak removed: one above the highest peak of the case gives zero candidates and the plain
+    # 3x3 errors
+    rng = np.random.default_rng(20261236)
+    blocks = motion_blocks(rng, 2, 2)
+    above_all = max(peaks(block)[0] for block in blocks) + 1
+    words = write_case(outdir, "peak_all", [blocks], peak_min=above_all)
+    require(all((v["vx"], v["vy"], v["index"]) == (0, 0, 0) for block in per_block(words) for v in block),
+            "peak_all", "zero vectors with PEAK_MIN above every peak")
+    require(min(changed_words(words, segment_words(blocks, settings(blocks, reset)))) >= 32,
+            "peak_all", "changed words in every block")
+
+    # Two writes during traffic, from the reset value: the first while block 0 sends its words, before
+    # block 1's tile-B column pass, and the second 14,400 cycles after block 0's last word, in block 1's
+    # pass 5, after block 1 has sampled and before its picker runs
+    rng = np.random.default_rng(20261243)
+    blocks = motion_blocks(rng, 4, 1)
+    writes = [Write(some_threshold, 512, 0), Write(0x7FFF, 1024, 14400)]
+    require([sampling_block(write) for write in writes] == [1, 2], "peak_write", "writes taken by blocks 1 and 2")
+    words = write_case(outdir, "peak_write", [blocks], peak_min=PEAK_MIN_RESET_WORD, writes=writes)
+    for name, order in (("the first write taken by block 0", [some_threshold, some_threshold, 0x7FFF, 0x7FFF]),
+                        ("the first write taken by block 2", [reset, reset, 0x7FFF, 0x7FFF]),
+                        ("the second write taken by block 1", [reset, 0x7FFF, 0x7FFF, 0x7FFF]),
+                        ("the second write taken by block 3", [reset, some_threshold, some_threshold, 0x7FFF])):
+        wrong = segment_words(blocks, [(DEFAULT_FLOOR, value) for value in order])
+        require(sum(changed_words(words, wrong)) >= 32, "peak_write", "changed words with " + name)
+
+    # PEAK_MIN through a core reset, which restores it, and through BIST, which keeps it: the same
+    # pictures with the second segment at the reset value and at the threshold
+    rng = np.random.default_rng(20261254)
+    first = motion_blocks(rng, 2, 1)
+    second = motion_blocks(rng, 2, 1, pan=(2, 5))
+    restored = write_case(outdir, "peak_reset", [first, second], peak_min=some_threshold, reset_between=True)
+    kept = write_case(outdir, "peak_bist", [first, second], peak_min=some_threshold)
+    require(restored[:2048] == kept[:2048] and min(changed_words(restored[2048:], kept[2048:])) >= 32,
+            "peak_reset", "changed words in both blocks after the reset")
+
+    # One write at the sampling edge of block 0 and on either side of it, as tightly as the pass
+    # schedule places that edge. The write before it goes to block 0, and the write at or after it to
+    # block 1 alone.
+    rng = np.random.default_rng(20261301)
+    blocks = motion_blocks(rng, 2, 1)
+    to_block_0 = segment_words(blocks, settings(blocks, some_threshold))
+    to_block_1 = segment_words(blocks, [(DEFAULT_FLOOR, reset), (DEFAULT_FLOOR, some_threshold)])
+    at_reset = segment_words(blocks, settings(blocks, reset))
+    require(min(changed_words(to_block_0, to_block_1)[:1] + changed_words(to_block_1, at_reset)[1:]) >= 32,
+            "peak_at", "changed words in block 0 with the write and in block 1 without it")
+    edge_writes = (("peak_before", FIRST_SAMPLE_CYCLES[0] - 1, to_block_0),
+                   ("peak_at", FIRST_SAMPLE_CYCLES[1], to_block_1),
+                   ("peak_after", FIRST_SAMPLE_CYCLES[1] + 1, to_block_1))
+    for name, delay, expected in edge_writes:
+        write = Write(some_threshold, 0, delay)
+        words = write_case(outdir, name, [blocks], peak_min=PEAK_MIN_RESET_WORD, writes=[write])
+        require(words == expected, name, "the write taken by block %d" % sampling_block(write))
+
+    # A negative threshold that removes a negative peak. FLOOR 88 keeps 91 bins, and the hollow then
+    # holds three local maxima (15, -9 and -22), of which -16 removes the lowest. The case runs last in
+    # the peak_min run, because it writes FLOOR and the cases before it take FLOOR at its reset value.
+    hollow_floor = 88
+    hollow_threshold = -16
+    hollow_word = hollow_threshold & 0xFFFFFFFF
+    block = (TAG_FRAME_START | TAG_LAST_COLUMN,) + hollow_tiles()
+
+    def listed(peak_min):
+        return [(p["value"], p["x"], p["y"]) for p in block_peaks(block, hollow_floor, peak_min)]
+
+    kept = [value for value, _, _ in listed(hollow_threshold)]
+    removed = [value for value, x, y in listed(reset) if (value, x, y) not in listed(hollow_threshold)]
+    print("peak_hollow   block 0 peaks %s, %s with PEAK_MIN %d"
+          % ([value for value, _, _ in listed(reset)], kept, hollow_threshold))
+    words = write_case(outdir, "peak_hollow", [[block]], floor=hollow_floor, write_floor=True,
+                       peak_min=hollow_word)
+    require(removed and all(value < hollow_threshold < 0 for value in removed), "peak_hollow",
+            "negative peaks removed below a negative threshold")
+    require(any(hollow_threshold <= value < 0 for value in kept) and any(value >= 0 for value in kept),
+            "peak_hollow", "a negative and a positive peak kept")
+    at_reset = segment_words([block], [(hollow_floor, reset)])
+    require(changed_words(words, at_reset)[0] >= 32, "peak_hollow", "changed words")
+    for wrong in (hollow_word & 0xFFFF, -hollow_threshold):
+        require(changed_words(words, segment_words([block], [(hollow_floor, wrong)]))[0] >= 32,
+                "peak_hollow", "changed words with the threshold read as %d" % wrong)
 
 
 if __name__ == "__main__":

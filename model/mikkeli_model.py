@@ -11,6 +11,8 @@ import numpy as np
 
 N = 64
 SEARCH = 14
+FLOOR_RESET = 0x100
+PEAK_MIN_RESET = -32768
 
 
 def round_half_up(value):
@@ -185,7 +187,7 @@ def displacement(i):
     return i if i < N // 2 else i - N
 
 
-def pick_peaks(surf):
+def pick_peaks(surf, peak_min=PEAK_MIN_RESET):
     surf = np.asarray(surf, dtype=np.int64)
     window = [i for i in range(N) if abs(displacement(i)) <= SEARCH]
     found = []
@@ -198,7 +200,7 @@ def pick_peaks(surf):
 
             before = [at(-1, -1), at(-1, 0), at(-1, 1), at(0, -1)]
             after = [at(0, 1), at(1, -1), at(1, 0), at(1, 1)]
-            if all(c >= v for v in before) and all(c > v for v in after):
+            if c >= peak_min and all(c >= v for v in before) and all(c > v for v in after):
                 order = (displacement(y) + SEARCH) * 29 + (displacement(x) + SEARCH)
                 found.append({
                     "key": c * 1024 + (1023 - order),
@@ -227,6 +229,34 @@ def fit(peaks):
     while len(out) < 4:
         out.append((0, 0))
     return out
+
+
+# Setup registers
+
+def signed16(word):
+    value = word & 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+class SetupRegisters:
+    """FLOOR and PEAK_MIN as the register port holds them. A block takes both with sample() when
+    its forward column pass of tile B begins, and the picker uses that copy."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.floor = FLOOR_RESET
+        self.peak_min = PEAK_MIN_RESET
+
+    def write_floor(self, word):
+        self.floor = word & 0xFFFFFFFF
+
+    def write_peak_min(self, word):
+        self.peak_min = signed16(word)
+
+    def sample(self):
+        return self.floor, self.peak_min
 
 
 # Assignment
@@ -342,9 +372,9 @@ def vector_word(tag, px, py, index, err, vx, vy):
     return word
 
 
-def process_block(store, tag, tile_a, tile_b, floor):
+def process_block(store, tag, tile_a, tile_b, floor, peak_min=PEAK_MIN_RESET):
     surf = surface(tile_a, tile_b, floor)
-    peaks = pick_peaks(surf)
+    peaks = pick_peaks(surf, peak_min)
     own = fit(peaks)
     cands = store.candidates(tag, own)
     result = assign(tile_a, tile_b, cands)

@@ -7,7 +7,8 @@
 // 3x3 window. Every window centre within 14 of zero is tested as a local
 // maximum and offered to a sorted list of the four best rank keys, one sample
 // per cycle. Columns 62, 63 and 0 wait for the end of the surface because they
-// need column 63 or wrap around to column 0.
+// need column 63 or wrap around to column 0. A local maximum is offered only
+// if its sample is at least the signed threshold peak_min.
 module me_peak_picker (
   input  logic                    clk,
   input  logic                    rst,
@@ -17,6 +18,7 @@ module me_peak_picker (
   input  logic        [5:0]       in_x,
   input  logic        [5:0]       in_y,
   input  logic                    in_done,
+  input  logic signed [15:0]      peak_min,
   output logic        [3:0]       mem_ce,
   output logic        [3:0]       mem_we,
   output logic        [3:0][7:0]  mem_addr,
@@ -276,6 +278,7 @@ module me_peak_picker (
   logic signed [15:0] centre;
   logic               before_ok;
   logic               after_ok;
+  logic               height_ok;
   logic [4:0]         offset_y;
   logic [4:0]         offset_x;
   logic [9:0]         row_base;
@@ -286,6 +289,7 @@ module me_peak_picker (
                      (centre >= window_right[2]) && (centre >= window_left[1]);
   assign after_ok = (centre > window_right[1]) && (centre > window_left[0]) &&
                     (centre > window_centre[0]) && (centre > window_right[0]);
+  assign height_ok = (centre >= peak_min);
 
   // rank position (d(y) + 14) * 29 + (d(x) + 14)
   assign offset_y = test_row - 5'd2;
@@ -309,7 +313,7 @@ module me_peak_picker (
       found_valid <= 1'b0;
       found_last <= 1'b0;
     end else begin
-      found_valid <= test_valid && before_ok && after_ok;
+      found_valid <= test_valid && before_ok && after_ok && height_ok;
       found_last <= test_valid && test_last;
     end
   end

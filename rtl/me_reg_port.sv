@@ -1,7 +1,8 @@
 // Register port. A transfer completes on the edge where reg_req and reg_ack
 // are both high. reg_ack is registered and stays high for one cycle, so a
-// request held high is acknowledged every second cycle. FLOOR and SCRATCH keep
-// their values through BIST, and the counter restarts with the core.
+// request held high is acknowledged every second cycle. FLOOR, SCRATCH and
+// PEAK_MIN keep their values through BIST, and the counter restarts with the
+// core.
 module me_reg_port (
   input  logic        clk,
   input  logic        rst,
@@ -14,6 +15,7 @@ module me_reg_port (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic [31:0] floor,
+  output logic [15:0] peak_min,
   input  logic        busy,
   input  logic        bist_running,
   input  logic        fifo_nonempty,
@@ -28,9 +30,11 @@ module me_reg_port (
   localparam logic [7:0] ADDR_BLOCKS   = 8'h0C;
   localparam logic [7:0] ADDR_LAST_TAG = 8'h10;
   localparam logic [7:0] ADDR_SCRATCH  = 8'h14;
+  localparam logic [7:0] ADDR_PEAK_MIN = 8'h18;
 
   localparam logic [31:0] ID_VALUE    = 32'h4D4B4D45;
   localparam logic [31:0] FLOOR_RESET = 32'h00000100;
+  localparam logic [15:0] PEAK_MIN_RESET = 16'h8000;
 
   logic        ack_q;
   logic        transfer;
@@ -65,6 +69,15 @@ module me_reg_port (
     end
   end
 
+  // Peak threshold, signed, in bits 15:0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peak_min <= PEAK_MIN_RESET;
+    end else if (transfer && reg_write && (reg_addr == ADDR_PEAK_MIN)) begin
+      peak_min <= reg_wdata[15:0];
+    end
+  end
+
   // Block counter
   always_ff @(posedge clk) begin
     if (rst || bist_hold) begin
@@ -83,6 +96,7 @@ module me_reg_port (
       ADDR_BLOCKS:   read_value = {16'd0, blocks};
       ADDR_LAST_TAG: read_value = {16'd0, last_tag};
       ADDR_SCRATCH:  read_value = scratch;
+      ADDR_PEAK_MIN: read_value = {16'd0, peak_min};
       default:       read_value = 32'd0;
     endcase
   end

@@ -12,6 +12,7 @@ module me_transform_ctrl (
   input  logic              rst,
   input  logic              scan_en,
   input  logic [31:0]       floor,
+  input  logic [15:0]       peak_min,
   input  logic [1:0]        bank_loaded,
   input  logic [15:0]       bank_tag0,
   input  logic [15:0]       bank_tag1,
@@ -111,6 +112,7 @@ module me_transform_ctrl (
   logic        block_bank;
   logic [15:0] block_tag;
   logic [31:0] floor_sample;
+  logic [15:0] peak_min_sample;
   logic        result_bank;
   logic [15:0] result_tag;
 
@@ -198,6 +200,16 @@ module me_transform_ctrl (
       floor_sample <= '0;
     end else if (begin_pass && (next_pass == PASS_COLUMNS_B)) begin
       floor_sample <= floor;
+    end
+  end
+
+  // The peak threshold is sampled with FLOOR, for the block whose tile-B
+  // column pass begins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peak_min_sample <= '0;
+    end else if (begin_pass && (next_pass == PASS_COLUMNS_B)) begin
+      peak_min_sample <= peak_min;
     end
   end
 
@@ -925,6 +937,7 @@ module me_transform_ctrl (
     .in_x      (out_transform_q),
     .in_y      (picker_in_y),
     .in_done   (picker_in_done),
+    .peak_min  (peak_min_sample),
     .mem_ce    (picker_mem_ce),
     .mem_we    (picker_mem_we),
     .mem_addr  (picker_mem_addr),

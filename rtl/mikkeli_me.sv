@@ -149,6 +149,7 @@ module mikkeli_me (
 
   // Transform, normalizer, peak picker and fit
   logic [31:0]        floor_value;
+  logic [15:0]        peak_min_value;
   logic [3:0]         tr_ce;
   logic [3:0]         tr_we;
   logic [3:0][7:0]    tr_addr;
@@ -172,6 +173,7 @@ module mikkeli_me (
     .rst        (core_rst),
     .scan_en    (scan_en),
     .floor      (floor_value),
+    .peak_min   (peak_min_value),
     .bank_loaded(bank_loaded),
     .bank_tag0  (bank_tag[0]),
     .bank_tag1  (bank_tag[1]),
@@ -265,6 +267,7 @@ module mikkeli_me (
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .floor        (floor_value),
+    .peak_min     (peak_min_value),
     .busy         (xform_busy | assign_busy),
     .bist_running (bist_running),
     .fifo_nonempty(fifo_nonempty),
