@@ -68,7 +68,7 @@ STAMPS = $(BUILD)/stamps
 LAYOUT_SETTINGS = $(LAYOUT_CONFIG) flow/settings.tcl tools/tools.mk tools/layout_hooks.tcl
 FLOORPLAN_HOOKS = flow/macros.tcl flow/macro_place.tcl flow/pin_order.tcl flow/pins.tcl flow/tapcell.tcl \
   flow/power.tcl flow/clock_roots.tcl flow/scan_swap.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl flow/place_repair.tcl flow/scan_trace.tcl flow/place_views.tcl
+PLACE_HOOKS = flow/boundary_cells.tcl flow/pin_cells.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/scan_trace.tcl flow/place_views.tcl
 CTS_HOOKS = flow/cts_sram_clocks.tcl flow/cts_repair.tcl flow/mikkeli_me_flow.sdc
 FINAL_HOOKS = flow/rc.tcl flow/final_views.tcl
 BOTH_CORNERS = CORNERS="slow fast"
@@ -182,7 +182,7 @@ equivalence: $(ORFS_RESULTS)/3_place.odb $(NETLIST)
 
 # Sign-off's early checks on the placed design
 early: $(ORFS_RESULTS)/3_place.odb
-	signoff run signoff/mikkeli_me.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early \
+	signoff run signoff/mikkeli_me_rev2.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early \
 	  > $(BUILD)/signoff-early.log 2>&1 || { tail -40 $(BUILD)/signoff-early.log; exit 1; }
 	@tail -3 $(BUILD)/signoff-early.log
 
@@ -212,48 +212,33 @@ include eco/eco.mk
 # Release 1.2: boundary cells at the ports, a second ECO on release 1.1's layout
 include eco/eco2.mk
 
+# Earlier releases built from their release commits, the source check and the reduced frozen start
+include eco/releases.mk
+
 # Function: sign-off's lock, design, bench, mutants and coverage checks on the RTL
 ci-function:
 	@mkdir -p $(BUILD)
-	signoff run signoff/mikkeli_me.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function \
+	signoff run signoff/mikkeli_me_rev2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function \
 	  > $(BUILD)/signoff-function.log 2>&1 || { tail -40 $(BUILD)/signoff-function.log; exit 1; }
 	@tail -3 $(BUILD)/signoff-function.log
 
-# The test command of the README: three groups side by side, each in order. The layout group builds
-# release 1.0.1's layout to GDS and the first ECO's, since the ECOs' proofs start from their routed
-# databases, and then the second ECO's layout for the boundary check.
+# The test command of the README: three groups side by side, each in order. The function group also
+# compares the source with release 1.2's patched copy; the layout group takes the new source to a
+# stitched placement and checks it.
 CI_CHECKS = sims sims-selftest check-cell-count-selftest check-slvt-share-selftest check-routed-area-selftest \
   check-pin-order-selftest check-handoff-netlist-selftest tap-map-sim tap-map-sim-selftest
-CI_RELEASE_1_2 = eco-final eco2-equiv eco2-equiv-selftest eco2-final check-boundary check-boundary-selftest \
-  check-boundary-release-1.1
 .PHONY: ci-group-function ci-group-checks ci-group-layout
 ci:
-	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory -j3 ci-group-function ci-group-checks ci-group-layout
 
 ci-group-function:
-	$(MAKE) --no-print-directory -j1 ci-function eco-ci-function eco2-ci-function
+	$(MAKE) --no-print-directory -j1 ci-function check-source check-source-selftest check-reduced-start-selftest
 
 ci-group-checks:
 	$(MAKE) --no-print-directory -j1 $(CI_CHECKS)
 
-# After placement the checks of the placed design go beside the rest of the layout. Once the first
-# ECO's proof has passed, its bad patch goes beside the second ECO, each make on one job, since the
-# flow's own stages must run in order.
 ci-group-layout:
-	$(MAKE) --no-print-directory -j1 place
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory -j1 ci-flow > $(BUILD)/ci-flow.log 2>&1 & checks=$$!; \
-	  $(MAKE) --no-print-directory -j1 eco-equiv && layout=0 || layout=$$?; \
-	  if [ $$layout = 0 ]; then \
-	    $(MAKE) --no-print-directory -j1 eco-equiv-counterexample > $(BUILD)/ci-counterexample.log 2>&1 & bad=$$!; \
-	    $(MAKE) --no-print-directory -j1 $(CI_RELEASE_1_2) || layout=$$?; \
-	    wait $$bad || { tail -20 $(BUILD)/ci-counterexample.log; echo "eco-equiv-counterexample failed"; layout=1; }; \
-	    tail -4 $(BUILD)/ci-counterexample.log; \
-	  fi; \
-	  wait $$checks && flow=0 || flow=$$?; \
-	  cat $(BUILD)/ci-flow.log; \
-	  test $$flow = 0 || { echo "ci-flow failed"; exit 1; }; exit $$layout
+	$(MAKE) --no-print-directory -j1 ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \

@@ -52,6 +52,9 @@ export PDN_TCL = $(FLOW_DIR)/power.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# The boundary cells are the port buffers, so the flow adds none of its own
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/boundary_cells.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_views.tcl

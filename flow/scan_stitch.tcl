@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clock_roots.tcl]
+source [file join [file dirname [info script]] pin_cells.tcl]
 
 set block [ord::get_db_block]
 set lockup [[ord::get_db] findMaster $lockup_master]
@@ -60,6 +61,12 @@ foreach entry [lsort -real -index 1 $ranked] {
 set total [llength $cells]
 set lockups 0
 
+# Each chain starts at the pin cell of its scan input and ends at that of its scan output
+set input_master [[ord::get_db] findMaster $pin_cell_input_master]
+set output_master [[ord::get_db] findMaster $pin_cell_output_master]
+set rows [pin_cell_rows $block]
+set occupied [pin_cell_index $rows [pin_cell_blocked $block]]
+
 set first 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set last [expr {($chain + 1) * $total / $scan_chain_count}]
@@ -72,11 +79,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set shift_net [$scan_in getNet]
-  if {$shift_net eq "NULL"} {
-    set shift_net [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $shift_net
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in_$chain"]
   }
+  if {[llength [[$scan_in getNet] getITerms]] != 0} {
+    error "scan_in\[$chain\] has loads before stitching"
+  }
+  set pin_cell [pin_cell_input $block $scan_in $input_master]
+  pin_cell_place $block occupied $rows $pin_cell $scan_in $pin_cell_reach
+  set shift_net [[$pin_cell findITerm Y] getNet]
   set previous ""
   foreach entry $order {
     set inst [lindex $entry 0]
@@ -108,7 +119,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $shift_net
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  $scan_out connect $port_net
+  set pin_cell [odb::dbInst_create $block $output_master [pin_cell_name "scan_out\[$chain\]"]]
+  [$pin_cell findITerm A] connect $shift_net
+  [$pin_cell findITerm Y] connect $port_net
+  pin_cell_place $block occupied $rows $pin_cell $scan_out $pin_cell_reach
   while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     set input_net "NULL"

@@ -39,3 +39,11 @@ set tap_distance 25
 # Bumps above the M9 straps, VDD and VSS alternating
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# Boundary cells. An output's cell keeps the transition under 150 ps into 50 fF at SS.
+set signal_inputs 209
+set signal_outputs 116
+set pin_cell_clock_ports {clk tck}
+set pin_cell_input_master BUFx4f_ASAP7_75t_L
+set pin_cell_output_master BUFx6f_ASAP7_75t_L
+set pin_cell_reach 8.0
