@@ -29,6 +29,45 @@ run reproduced, `04ca4828...`) draws what the second ECO added and rerouted: the
 the west edge and under the tile and vector pins on the south edge, and the wires from them to the
 first and last cells that they now drive or take over.
 
+## Release 2.0 (in progress)
+
+The tree now holds release 2.0's source: `rtl/`, `model/`, `tb/` and `design.json` are release
+1.0.1's with the PEAK_MIN change applied, the same bytes as the patched copy that release 1.2's
+build makes (`make check-source`, with a bad copy in `make check-source-selftest`, both in CI). The
+block is to be laid out afresh from it with release 1.2's pins and outline
+(`signoff/mikkeli_me_rev2.toml`).
+
+![First placement of release 2.0](doc/images/placed.png)
+
+The picture is the first placement of the new source (development build at eec1287): the pin
+cells stand in the west edge's column and in the two strips under the tile and vector pins on the
+south edge.
+
+Done at eec1287:
+
+- The flow puts a fixed pin cell at every signal port after pin placement and before global
+  placement (`flow/boundary_cells.tcl`, `flow/pin_cells.tcl`): BUFx4f on the inputs and BUFx6f
+  (LVT) on the outputs, each within 2.0 um of its pin, the nets to the pins kept from repair. The
+  scan stitching adds the pin cells of the 32 scan ports. The first placement of the new source
+  holds 209 input and 116 output pin cells, 16 chains of 17,033 cells with 39 lockups, and meets
+  setup at placement (+28.1 ps at SS, `make place`, development build).
+- CI (`.ci/run` on a clean clone of eec1287, empty home folder) passed in 245 s: the source check
+  and its three bad copies, the function checks of the new configuration (4 passed), the simulation
+  checks, and the placement's floorplan, constraint, equivalence (equivalent) and early checks.
+- `make release-1.0.1`, `make release-1.1` and `make release-1.2` build those releases from their
+  release commits in worktrees under `build/releases/` and check their final DEF's SHA-256; all three
+  gave their release's checksum (`04ca4828...` for release 1.2, in 254 s).
+- `scripts/reduce_def.py` wrote `signoff/release_1.2_reduced.def` (die area, rows, pins) from release
+  1.2's rebuilt DEF; `make check-reduced-start` regenerates and compares it. The sign-off's frozen
+  check cannot use it as a start (it stops with "start.v holds no cell"), so the new configuration
+  takes release 1.2's rebuilt DEF as its start.
+
+Open: routing and sign-off of the new layout, the boundary check on the stitched placement and on
+the final layout, the timing, power and model tables against release 1.2, the DRC draws, the
+hand-off and the release run. Until then the figures below are release 1.2's, and releases 1.1 and
+1.2 are built from their commits with `make release-1.1` and `make release-1.2`, not from this
+tree's ECO rules.
+
 ## Targets and results
 
 Figures are from the release 1.2 run (sign-off run 11, commit 6a25144) unless the row
@@ -267,18 +306,17 @@ The test command, which continuous integration runs on a clean checkout:
 
     make ci
 
-It runs, in three groups side by side: the sign-off's function checks on the block's RTL and the
-lock, design and bench checks of the ECO configurations on the patched copy; the simulation checks
-and their fault cases, with the hand-off checks that need no layout; and the flow from synthesis to
-the released layout's GDS, with the floorplan, constraint and equivalence checks and the sign-off's
-early checks on the placed design beside the rest of the layout. After that the layout group proves
-the first ECO's logical patch against the patched RTL, and then runs its bad patch
-(`make eco-equiv-counterexample`, bit 14 of PEAK_MIN read into bit 15 of the read data, which the
-equivalence checker must refute with a counter-example at `reg_rdata[15]`) beside the first ECO's
-layout, the second ECO's proof against release 1.1's final netlist and its bad patch (the pin cell
-of `vec_data[0]` made an inverter), the second ECO's layout and the boundary check with its faults.
+It runs, in three groups side by side: the sign-off's function checks on the new source with
+`signoff/mikkeli_me_rev2.toml`, the source check against release 1.2's patched copy (built in a
+worktree of its release commit, so CI needs a clone with history) and the fault cases of the source
+and reduced-start checks; the simulation checks and their fault cases, with the hand-off checks that
+need no layout; and the flow from synthesis to the stitched placement with its floorplan, constraint
+and equivalence checks and the sign-off's early checks.
 
-Three releases are built from this tree, each on top of the one before:
+`make signoff` does not run in this tree yet: its default still takes the ECO rules below, which
+would patch the tree's source a second time. Releases 1.0.1 to 1.2 are built from their release
+commits (`make release-1.0.1`, `make release-1.1`, `make release-1.2`), where `make signoff` runs as
+it did for each release. The rules as they stood at release 1.2:
 
 - Release 1.2 (the default): `make signoff` builds release 1.0.1's layout (`make final`) and checks
   its DEF against that release's checksum, runs the first ECO (`make eco-final`) and checks its DEF
