@@ -186,7 +186,8 @@ early: $(ORFS_RESULTS)/3_place.odb
 	  > $(BUILD)/signoff-early.log 2>&1 || { tail -40 $(BUILD)/signoff-early.log; exit 1; }
 	@tail -3 $(BUILD)/signoff-early.log
 
-ci-flow: synth floorplan place picture check-constraints check-floorplan check-floorplan-faults equivalence early
+ci-flow: synth floorplan place picture check-constraints check-floorplan check-floorplan-faults check-boundary-placed \
+  equivalence early
 
 # Which release the sign-off, the own checks and the hand-off judge
 include eco/release.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Boundary cells at the signal ports of the final layout, a table of every port and a verdict"""
+"""Boundary cells at the signal ports of a placed or routed layout, a table of every port and a verdict"""
 
 import argparse
 import re

@@ -1,5 +1,5 @@
-# Boundary cells at the signal ports of the final layout. Like the other own checks it reads its inputs
-# as they are and never starts the layout.
+# Boundary cells at the signal ports of the final layout and of the stitched placement. Like the other
+# own checks it reads its inputs as they are and never starts the layout.
 
 BOUNDARY_DIR = $(OWN_CHECK_DIR)/boundary
 FINAL_NETLIST ?= $(FINAL_DEF:.def=.v)
@@ -66,3 +66,26 @@ check-boundary-release-1.1: $(ECO_FINAL)/mikkeli_me.def
 	@grep -q 'scan_out\[15\] ' $(BOUNDARY_RELEASE_1_1)/boundary.rpt
 	@tail -5 $(BOUNDARY_RELEASE_1_1)/boundary.rpt | head -2
 	@echo "PASS boundary on release 1.1: the check fails it and names its 164 ports"
+
+# Same rule on the stitched placement, timed on the wires that the placement estimates. The placement
+# is read as it stands, so build it first with make place.
+BOUNDARY_PLACED = $(BOUNDARY_DIR)/placed
+PLACED_SDC = $(ORFS_RESULTS)/3_place.sdc
+PLACED_SPEF = $(BOUNDARY_PLACED)/3_place.spef
+PLACED_BOUNDARY = FINAL_DEF=$(PLACED_DEF) FINAL_SDC=$(PLACED_SDC) FINAL_SPEF=$(PLACED_SPEF) \
+  BOUNDARY_DIR=$(BOUNDARY_PLACED) BOUNDARY_SPEF=$(BOUNDARY_PLACED)/placed_$(BOUNDARY_LOAD)fF.spef
+
+.PHONY: check-boundary-placed check-boundary-placed-selftest placed-parasitics
+placed-parasitics:
+	@mkdir -p $(BOUNDARY_PLACED)
+	@for file in $(ORFS_RESULTS)/3_place.odb $(PLACED_DEF) $(PLACED_DEF:.def=.v) $(PLACED_SDC); do \
+	  test -s $$file || { echo "FAIL boundary: no $$file, run make place first"; exit 1; }; \
+	done
+	$(call run_layout,flow/place_parasitics.tcl,$(BOUNDARY_PLACED)/parasitics.log,$(VIEWS) \
+	  INPUT_DB=$(ORFS_RESULTS)/3_place.odb SDC_FILE=$(PLACED_SDC) SPEF_FILE=$(PLACED_SPEF))
+
+check-boundary-placed: placed-parasitics
+	$(MAKE) --no-print-directory check-boundary $(PLACED_BOUNDARY)
+
+check-boundary-placed-selftest: placed-parasitics
+	$(MAKE) --no-print-directory check-boundary-selftest $(PLACED_BOUNDARY)

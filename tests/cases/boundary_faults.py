@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of the final DEF and netlist with boundary faults, and the judgement of the check's report on them"""
+"""Copies of a layout's DEF and netlist with boundary faults, and the judgement of the check's report on them"""
 
 import argparse
 import re
