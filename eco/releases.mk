@@ -92,3 +92,26 @@ check-reduced-start-selftest:
 	sed -f tests/cases/reduced/move_pin.sed $(REDUCED_START) > $(REDUCED_DIR)/selftest/moved_pin.def
 	$(call expect_failure,$(call compare_reduced,$(REDUCED_DIR)/selftest/moved_pin.def,$(REDUCED_START)),$(REDUCED_DIR)/selftest/moved_pin.log,^FAIL reduced start: )
 	@grep -q '^> .*FIXED ( 42 38796 )' $(REDUCED_DIR)/selftest/moved_pin.log || { cat $(REDUCED_DIR)/selftest/moved_pin.log; echo "the moved pin is not shown"; exit 1; }
+
+# Port paths of each interface and the register port's cone: release 2.0's final layout at placement
+# estimates and on the extracted wires, and release 1.2's from its build, by the same script
+REV2_REPORTS = $(BUILD)/rev2/reports
+REV2_TIMING_STEPS = $(foreach rc,placement routed,$(foreach mode,func shift tap,$(rc)_$(mode)))
+REV2_TIMING = $(foreach step,$(REV2_TIMING_STEPS),$(REV2_REPORTS)/ports_$(step).rpt)
+rev2_rc_placement = placement
+rev2_rc_routed = $(FINAL_SPEF)
+
+$(REV2_REPORTS)/ports_%.rpt: $(BUILD)/final/mikkeli_me.def eco/boundary_timing.tcl eco/eco_load.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,eco/boundary_timing.tcl,$(REV2_REPORTS)/ports_$*.log,$(ECO_VIEWS) \
+	  SDC_FILE=constraints/mikkeli_me_$(call eco2_word,$*,2).sdc INPUT_DB=$(ORFS_RESULTS)/6_final.odb \
+	  PARASITICS=$(rev2_rc_$(call eco2_word,$*,1)) INTERFACES="$(eco2_interfaces_$(call eco2_word,$*,2))" \
+	  OUTPUT_LOADS="4 50" REPORT=$@ TITLE="release 2.0 $(subst _, ,$*) by eco/boundary_timing.tcl")
+
+RELEASE_1_2_TIMING = $(foreach step,$(REV2_TIMING_STEPS),build/eco2/reports/ports_eco_$(step).rpt)
+
+.PHONY: rev2-timing
+rev2-timing: $(REV2_TIMING) release-1.2
+	$(call release_make,1.2,$(RELEASE_1_2_TIMING))
+	@for step in $(REV2_TIMING_STEPS); do \
+	  echo "== $$step"; cat $(RELEASES_DIR)/1.2/build/eco2/reports/ports_eco_$$step.rpt $(REV2_REPORTS)/ports_$$step.rpt; done
