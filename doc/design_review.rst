@@ -3,10 +3,16 @@ Mikkeli-ME design review
 
 Two reviews of the plan worked concrete cases through it before and during design work. The first
 gave DR-1 to DR-19 and the second DR-20 to DR-23. A review of the plan of release 1.1, the peak
-threshold added by a functional ECO, gave DR-24 to DR-27, and a review of the plan of release 1.2, the
-boundary cells at the ports, gave DR-28 and DR-29. Each finding below held for the plan as first
-written and is fixed in the specification and the RTL. The last column names the bench run, check or
-flow run meant to show it, as listed in the test plan. The README says which of those runs pass today.
+threshold added by a functional ECO, gave DR-24 to DR-27, and a review of the plan of release 1.2,
+the boundary cells at the ports, gave DR-28 and DR-29. A review of the plan of release 2.0, the
+block laid out afresh from its own source, gave DR-30 to DR-32. Each finding below held for the plan
+as first written and is fixed in the specification, the RTL or the flow, except DR-32, which is
+fixed in part, as its row says. The last column names the bench run, check or flow run meant to show
+it, as listed in the test plan. The README says which of those runs pass today.
+
+The fix of DR-26 held for releases 1.1 and 1.2. From release 2.0 the tree's RTL, model and bench
+hold PEAK_MIN themselves, the patch in ``eco/`` records how those two releases were made, and they
+are built from their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +228,43 @@ flow run meant to show it, as listed in the test plan. The README says which of 
        notes give the load up to which each output budget holds.
      - port-path slack per interface at SS and FF (``make eco2-timing``) and the models' output
        tables at 4 and 50 fF, in the release 1.2 record
+   * - DR-30
+     - serious
+     - The first plan put a pin cell at all 325 ports right after pin placement. The scan ports do
+       not fit that order, because ``scan_in`` drives nothing and ``scan_out`` is tied low in the
+       synthesized netlist, and the chains are stitched only after global placement. The stitching
+       would then load ``scan_in`` with a flop beside its idle pin cell (two loads on the port net),
+       and at ``scan_out`` it would add a second driver, take the pin cell's place with a long wire
+       from inside the block (as ``scan_out[15]`` had in release 1.1), or be refused on a protected
+       net. Only the boundary check at sign-off would have seen it.
+     - The stitching makes the pin cells of the 32 scan ports. Each chain starts at the pin cell of
+       its ``scan_in`` and ends at the pin cell of its ``scan_out``, with a lockup latch wherever
+       the clock root changes along the chain. The boundary check runs on the stitched placement as
+       well as on the final layout.
+     - boundary check on the stitched placement (``make check-boundary-placed``) and on the final
+       layout (``make check-boundary`` in ``make signoff``); scan shift simulation through all 16
+       chains on the final netlist (``make scan-sim SIM_DESIGN=final``)
+   * - DR-31
+     - minor
+     - The tree's source must equal release 1.2's patched copy byte for byte, and its top module is
+       ``mikkeli_me``, while the sign-off level of release 2.0 is ``mikkeli_me_rev2``. Renaming the
+       top module to match would break that equality and leave the chip's ``mikkeli_me`` instance
+       without views to bind to.
+     - ``mikkeli_me_rev2`` names the sign-off configuration and nothing else. The top module and
+       every view stay ``mikkeli_me``, as they did for the two ECO levels.
+     - the hand-off checks (abstract, netlist, timing models) and the pin table compared with release
+       1.2's
+   * - DR-32
+     - minor
+     - With release 1.2's final DEF as the frozen start, every ``make signoff`` has to rebuild
+       release 1.0.1's layout and both ECOs from their commits, about eight minutes, and fails on any
+       tool change that moves a wire of those layouts. The four kept items (ports, pins, pin order,
+       outline) depend on no wire.
+     - ``scripts/reduce_def.py`` wrote a reduced DEF of release 1.2 (die area, rows, pins) once from
+       the DEF built at release 1.2's commit, with that DEF's SHA-256 in its header, and ``make
+       check-reduced-start`` rebuilds release 1.2 and compares a new reduction with the committed
+       one. The sign-off's frozen check refuses a start that holds no cell, so the configuration
+       still starts from release 1.2's final DEF as ``make release-1.2`` rebuilds and checks it, and
+       that rebuild is still needed before each sign-off.
+     - the frozen check of ``signoff/mikkeli_me_rev2.toml``; ``make check-reduced-start`` in the
+       release run

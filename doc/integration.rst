@@ -9,8 +9,56 @@ instructions are in the interface document, and the plan behind the figures belo
 specification.
 
 ``make handoff`` builds every view into ``build/handoff/`` from the final layout and fails unless
-their checks pass. It builds release 1.2, the layout of the second ECO; ``make handoff RELEASE=1.1``
-and ``make handoff RELEASE=1.0.1`` build the views of the earlier releases from their own layouts.
+their checks pass. From release 2.0 that layout is made from the tree's own source. Releases 1.0.1,
+1.1 and 1.2 are built from their release commits by ``make release-1.0.1``, ``make release-1.1`` and
+``make release-1.2``, each in a worktree under ``build/releases/`` with its final DEF checked against
+the release's SHA-256, and ``make handoff`` run in that worktree builds the release's views.
+
+Release 2.0: laid out afresh
+----------------------------
+
+Release 2.0 has the function of release 1.2 and a new layout. Releases 1.1 and 1.2 were ECOs on the
+layout of release 1.0.1, and PEAK_MIN reached their netlists through a patch applied to a copy of
+the source at build time. From release 2.0 the RTL, the reference model, the bench and the design
+description hold PEAK_MIN themselves, with the same bytes as that patched copy, and the block is
+placed and routed again from them. The patch stays in ``eco/`` only as the record of how releases
+1.1 and 1.2 were made.
+
+The chip keeps its placement of the block. The outline, the pins and their order and the supply
+straps are those of release 1.2, and the sign-off holds the new layout to release 1.2's ports, pins,
+pin order and outline. The places of the cells, the clock tree, the scan chains and the wires are
+new, so every view of the hand-off is new.
+
+=========================================  ===================================================
+Item                                       Release 2.0 against release 1.2
+=========================================  ===================================================
+Function, register map, port budgets       unchanged
+Outline, pins, pin order, supply straps    unchanged, so the chip's bumps and routing to the
+                                           block stand
+Top module and view names                  ``mikkeli_me``, unchanged
+TAP instruction map                        unchanged
+Boundary cells                             the same rule and cells at every signal port but
+                                           ``clk`` and ``tck``, now placed by the flow
+Cell places, clock tree, wires             new
+Scan chain definition                      new, so the chip's scan patterns must be generated
+                                           again
+Netlist, GDS, SPEF, SDC, timing models     new, from the new layout
+=========================================  ===================================================
+
+The top module is still ``mikkeli_me``, so the chip's instance binds to the new views without a
+change. The sign-off calls the new level ``mikkeli_me_rev2``, but that name belongs to its
+configuration only.
+
+The scan chains are stitched afresh by placement, so their order, their lengths and the places of
+the lockup latches differ from release 1.2's. Scan patterns made for release 1.2 will not shift
+correctly through the new block, and the chip's patterns must be generated again from the new
+netlist and scan chain definition. The TAP map is unchanged, so the sequences that set
+``test_mode`` and run memory BIST stand as they are.
+
+The pin table and the PIN sections of the abstract must equal release 1.2's byte for byte. With new
+cells and wires inside, the timing models, the parasitics and the power differ from release 1.2's.
+The models are compared with release 1.2's for each interface, and the load up to which each output
+budget holds is measured again (see Comparing releases).
 
 Release 1.2: boundary cells
 ---------------------------
@@ -51,8 +99,8 @@ Offset 0x18 no longer reads 0; the unmapped addresses start at 0x1C.
 
 The views of release 1.1 come from the ECO layout and passed the same checks as those of release
 1.0.1 (the release 1.1 record). Its pin table and the pins of its abstract are the same as release
-1.0.1's, byte for byte. The figures in the sections below are release 1.0.1's where they say so; the
-ECO moved setup at SS by 1.1 ps, hold at FF by 0.3 ps and the power by 0.06 mW.
+1.0.1's, byte for byte. Against release 1.0.1 the ECO moved setup at SS by 1.1 ps, hold at FF by
+0.3 ps and the power by 0.06 mW.
 
 Outline
 -------
@@ -203,10 +251,11 @@ tdi, tms, tdo   40% of the tck period      40% of the tck period
 The stream and register budgets stay the same in scan shift, where the scan pins get 40% of the
 10 ns period. ``tdo`` changes on the falling edge of ``tck`` and is taken on the next rising one.
 
-The budgets assume 4 fF at every output. With the boundary cells of release 1.2 an output
-interface keeps its budget at SS up to 112 fF (streams) and 212 fF (register port), and scan and
-TAP outputs beyond 400 fF, while the pin cells reach their 320 ps transition limit at 135 to
-143 fF (the table under Comparing releases). Release 1.1's outputs held to 12 to 42 fF.
+The budgets assume 4 fF at every output. On release 1.2's layout, with a boundary cell at every
+output, an output interface kept its budget at SS up to 112 fF (streams) and 212 fF (register
+port), and scan and TAP outputs beyond 400 fF, while the pin cells reached their 320 ps transition
+limit at 135 to 143 fF (the table under Comparing releases). Release 1.1's outputs held to 12 to
+42 fF. The wires inside are new in release 2.0, so its loads are measured again on its own layout.
 
 The budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 For example, with a mean insertion delay of L, a tile input must be stable at its pin L + 425 ps
@@ -265,10 +314,10 @@ that of its net inside the block, wire and pins. An output pin has none, because
 block is part of the tables, so the table's load is the chip's load alone. Outputs carry a
 ``max_capacitance`` of 50 fF and inputs a ``max_transition`` of 150 ps, the ends of the tables.
 
-Every output is driven by a boundary cell at its pin (release 1.2), so its transition stays under
-150 ps at SS up to the 50 fF end of the tables. In release 1.1 some outputs reached their pin over a
-long wire from a small buffer, ``scan_out[15]`` about 240 um from a BUFx3 with a rising transition
-of 642 ps at 50 fF at SS.
+Every output is driven by a boundary cell at its pin (from release 1.2), so its transition stays
+under 150 ps at SS up to the 50 fF end of the tables. In release 1.1 some outputs reached their pin
+over a long wire from a small buffer, ``scan_out[15]`` about 240 um from a BUFx3 with a rising
+transition of 642 ps at 50 fF at SS.
 
 Each of the five modes has its models. The case analysis of the mode is built into the arcs, so
 ``scan_en`` is 1 in the shift models and 0 in the others, and a port that the mode holds constant has
@@ -277,18 +326,19 @@ out with the same tables, because ``test_mode`` and the mode's other settings ch
 from a port outside shift. In the models ``rst_n`` and ``trst_n`` have recovery and removal checks in place of
 setup and hold.
 
-In shift mode ``scan_en`` holds the test enable of all 39 integrated clock gates at 1, so every gated
-clock runs. OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at
-1 by case analysis, and leaves the registers behind it untimed. So in the shift models of releases
-1.0, 1.0.1 and 1.1, and in those of the first release 1.2 run (485d80a), the 8 scan inputs and 8
-scan outputs whose chains begin or end behind a gate (``scan_in[0]`` to ``[6]`` and ``[15]``,
-``scan_out[0]`` to ``[5]``, ``[14]`` and ``[15]``) had no arc. The flat timing of the models now sets each such held pin to
-don't-care (``flow/clock_gate_cases.tcl``), so the clock passes on the gate's own arc, and the model
-check fails a model in which any port but ``clk``, ``tck`` and ``scan_en`` lacks arcs. A chip that
-times the block flat in shift mode with OpenSTA and the hand-off SDC needs the same step: the
-hand-off SDC holds ``scan_en`` by case analysis as the sign-off does. Without it the hand-off SDC's
-check timed 311 of the 327 ports in shift mode and read hold at FF as +7.971 ps, where the sign-off
-reads +7.647 ps on a scan path behind a gate; with it, 327 ports and +7.647 ps.
+In shift mode ``scan_en`` holds the test enable of all 39 integrated clock gates at 1, so every
+gated clock runs. OpenSTA passes no rising edge through a clock gate whose enable or test enable is
+held at 1 by case analysis, and leaves the registers behind it untimed. So in the shift models of
+releases 1.0, 1.0.1 and 1.1, and in those of the first release 1.2 run (485d80a), the 8 scan inputs
+and 8 scan outputs whose chains begin or end behind a gate (``scan_in[0]`` to ``[6]`` and ``[15]``,
+``scan_out[0]`` to ``[5]``, ``[14]`` and ``[15]``) had no arc. The flat timing of the models now
+sets each such held pin to don't-care (``flow/clock_gate_cases.tcl``), so the clock passes on the
+gate's own arc, and the model check fails a model in which any port but ``clk``, ``tck`` and
+``scan_en`` lacks arcs. A chip that times the block flat in shift mode with OpenSTA and the hand-off
+SDC needs the same step: the hand-off SDC holds ``scan_en`` by case analysis as the sign-off does.
+On release 1.2's layout, without it the hand-off SDC's check timed 311 of the 327 ports in shift
+mode and read hold at FF as +7.971 ps, where the sign-off reads +7.647 ps on a scan path behind a
+gate; with it, 327 ports and +7.647 ps.
 
 The SS and FF SPEF carry the same wires. The platform's extraction rules hold a single corner, so
 the two corners differ in their cell libraries only.
@@ -301,11 +351,14 @@ up to 100 MHz (10 ns). The tester sets ``test_mode`` (SCAN_CONFIG, instruction 0
 the TAP, then holds ``scan_en`` at 1 to shift and at 0 to capture at 941 ps. The TAP stays out of
 the chains.
 
-In the final layout each chain holds 1,062 or 1,063 scan cells. A lockup latch (DLLx1, named
-``scan_lockup_*``) sits wherever consecutive cells hang on different clock roots. It is transparent
-while its clock is low and adds no shift cycle. Every scan cell is an SDFH, which has only a QN
-output, so each cell inverts, and repair may have added inverters on the shift path too. The
-definition gives each chain's count of inversions, and a chain with an odd count delivers at
+The chains are cut from one ordering of the scan cells by placement, with lengths within 2% of each
+other, and the definition gives the length of each. Each chain enters through the pin cell of its
+``scan_in`` and leaves through that of its ``scan_out``. Both are non-inverting buffers, which the
+definition passes through as it does every other buffer on the shift path. A lockup latch (DLLx1,
+named ``scan_lockup_*``) sits wherever consecutive cells hang on different clock roots. It is
+transparent while its clock is low and adds no shift cycle. Every scan cell is an SDFH, which has
+only a QN output, so each cell inverts, and repair may have added inverters on the shift path too.
+The definition gives each chain's count of inversions, and a chain with an odd count delivers at
 ``scan_out`` the complement of what entered at ``scan_in``.
 
 The scan chain definition is written by ``write_scan_chains`` in ``flow/scan_trace.tcl``, and its
@@ -508,3 +561,7 @@ register   212 fF (1.1: 67)   136 fF (1.1: 33)      184 fF (1.1: 88)          13
 scan       over 400 fF        137 fF (1.1: 12)      184 fF (1.1: 58)          137 fF        12 fF
 tap        over 400 fF        143 fF (1.1: 42)      184 fF (1.1: 92)          143 fF        42 fF
 =========  =================  ====================  ========================  ============  ============
+
+Release 2.0 is compared with release 1.2 in the same way, its models by ``make compare-models``
+against release 1.2's hand-off folder and its loads by ``make output-load-reach`` on its own final
+layout.

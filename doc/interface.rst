@@ -149,9 +149,9 @@ Offset   Name        Access  Reset         BIST       Fields
                                                       read 0 and ignore writes. From release 1.1
 =======  ==========  ======  ============  =========  ==============================================
 
-Other addresses, unaligned ones included, read 0 and ignore writes: from 0x1C on in release 1.1,
-from 0x18 on in release 1.0.1. BLOCKS counts up one cycle after the transfer of a block's last word
-(*px* = *py* = 31).
+Other addresses, unaligned ones included, read 0 and ignore writes. The first unmapped aligned
+address is 0x1C (0x18 in release 1.0.1, which had no PEAK_MIN). BLOCKS counts up one cycle after
+the transfer of a block's last word (*px* = *py* = 31).
 
 =====  =================  ========================================================================
 Bit    Name               Meaning
@@ -288,8 +288,9 @@ Scan
 0) for scan. The core itself needs no test-mode select: every core flop resets synchronously and
 each clock gate takes ``scan_en`` as its test enable, so the bit is held and read back only. In
 the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The layout stitches sixteen chains,
-after which ``scan_out[i]`` is the last cell of chain *i*. Its value in functional operation then
-depends on the state of that cell, so ``scan_out`` is undefined there and must not be used.
+after which ``scan_out[i]`` follows the last cell of chain *i* through its pin cell. Its value in
+functional operation then depends on the state of that cell, so ``scan_out`` is undefined there and
+must not be used.
 
 Requests that meet
 ------------------

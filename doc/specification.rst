@@ -13,7 +13,8 @@ multiplication with 24-bit internal data (Sections IV.B and IV.C).
 The block is one flat ASAP7 design, ``mikkeli_me``, clocked at 1.0625 GHz (941 ps), with full
 scan, memory BIST and a TAP. What is seen at the ports is in the interface document. The reference
 model ``model/mikkeli_model.py`` is the executable form of the arithmetic below and writes the
-expected results of the bench cases.
+expected results of the bench cases. The RTL, the model and the bench hold the whole function,
+including the PEAK_MIN threshold that release 1.1 added.
 
 Throughput
 ----------
@@ -236,7 +237,7 @@ transform control        pass schedule, addresses for the tile, transpose and sp
 window                   w(x) w(y) from the address, one multiply in the select stage
 FFT engine               radix-4 single-path delay feedback, three stages
 normalizer               B x conj(A), 1/\|P\| by table and one Newton step
-peak picker              circular 3x3 local maxima, sorted top-four list
+peak picker              circular 3x3 local maxima, PEAK_MIN threshold, sorted top-four list
 sub-pixel fit            parabolic fit with one shared divider
 candidate store          candidate memory, valid bits, left and upper-left registers
 assignment               LANES pixel lanes, bilinear interpolation and 3x3 error
@@ -330,8 +331,10 @@ Full scan uses sixteen chains from ``scan_in[i]`` to ``scan_out[i]``, one per te
 ordered by placement and with lengths within 2% of each other. The TAP stays out of the chains,
 since it holds the test configuration, so every chain is in the clk domain. A lockup latch (DLLx1)
 sits wherever consecutive cells have different clock roots. Flops are swapped to SDFH cells after
-the floorplan and stitched after global placement. Clock gates are ICG cells behind a wrapper with
-the test enable on ``scan_en``. The RTL carries the scan ports with the outputs tied low.
+the floorplan and stitched after global placement. Each chain enters through the pin cell of its
+``scan_in`` and leaves through that of its ``scan_out``, both inserted by the stitching. Clock gates
+are ICG cells behind a wrapper with the test enable on ``scan_en``. The RTL carries the scan ports
+with the outputs tied low.
 
 MBIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0, so ten operations a
 word) with all-0 and all-1 words. The macros are tested in four groups, one after another (tile,
@@ -377,15 +380,26 @@ above it. The loader and the tile pins are at its west side, with the window and
 and the assignment lanes to the east. The south edge carries 212 pins (146 tile pins west of the
 row, 66 vector pins east of it) and the west edge 115, below the band.
 
-From release 1.2 every signal port but ``clk`` and ``tck`` has a boundary cell at its pin, so
+Every signal port but ``clk`` and ``tck`` has a boundary cell at its pin (from release 1.2), so
 that the block's models do not depend on the chip's driver or load beyond the pin. An input's net
 inside the block reaches exactly one cell, whose input pin lies within 10 um of the port's pin
 (Manhattan, pin centre to pin centre). An output's net is driven by exactly one cell that drives
 nothing else, with its output pin within 10 um of the port's pin and an output transition of at most
 150 ps at SS into 50 fF, the largest load of the models and the block's own limit on input
 transition, so that one such block can drive another across the whole table. ``clk`` and ``tck``
-keep the roots of their trees, 1.2 um and 71.3 um from their pins. The rule covers 209 inputs and
-116 outputs, and ``make check-boundary`` holds the final layout to it.
+keep the roots of their trees, and the boundary check reports how far each root lies from its pin.
+The rule covers 209 inputs and 116 outputs.
+
+In release 1.2 a second ECO added these cells to the layout of release 1.1. From release 2.0 the
+flow inserts them. After pin placement and before global placement it puts one cell at the nearest
+free site to each port's pin and fixes it there, a BUFx4f_ASAP7_75t_L that alone loads an input's
+net or a BUFx6f_ASAP7_75t_L that alone drives an output's net. The south pins lie 0.288 um apart,
+closer than a cell is wide, so the cells are staggered over several rows inward. Later repair
+leaves the pin cells and the nets between them and their pins alone. The 32 scan ports are the
+exception, because in the synthesized netlist ``scan_in`` has no load and ``scan_out`` is tied low.
+Their pin cells are inserted by the scan stitching after global placement (design review DR-30).
+The boundary check holds the stitched placement (``make check-boundary-placed``) and the final
+layout (``make check-boundary``) to the rule.
 
 Pairs face each other across their pin channel, which carries a soft blockage. The north band is
 flipped so that the macros' clock, address and control pins face the logic. The write and address

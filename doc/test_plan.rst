@@ -240,6 +240,11 @@ it together with FLOOR when its forward column pass of tile B begins. It resets 
 (-32768) with ``rst_n`` only and keeps its value through BIST and ``trst_n``. At the reset value every
 sample passes, so the ten runs above and their cases are unchanged.
 
+Releases 1.1 and 1.2 built this change from a patch applied to a copy of release 1.0.1's source.
+From release 2.0 the tree's RTL, model, bench and ``design.json`` hold it, with the same bytes as
+that copy, so the release 1.1 RTL named below is the tree's RTL and ``design.json`` lists the twelve
+runs. The patch stays in ``eco/`` as the record of how the two releases were made.
+
 The reference model applies the threshold in its picker, and its setup registers hand each block the
 FLOOR and PEAK_MIN that the block sampled. The threshold cases add lines to ``case.hex`` after the
 six described above: the PEAK_MIN word to write before the traffic (``FFFFFFFF`` for none), the
@@ -441,7 +446,8 @@ test=regs              c0b29506, 3,072 words        c0b29506, 3,072 words
 =====================  ===========================  ===========================
 
 Since every word is compared with the model, equal checksums follow from two passing runs. They add
-that the resets and BIST cut the stream after the same number of words on both releases.
+that the resets and BIST cut the stream after the same number of words on both releases. Release
+2.0's twelve runs must give release 1.2's checksums.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -450,6 +456,7 @@ Four-state reset
 must return 0x00008000. The option is off by default, so the reset simulation still passes on release
 1.0.1. On the release 1.1 RTL it passes with and without the option. On the release 1.0.1 RTL it
 passes without the option and fails with it (``read of 18 gave 00000000, expected 00008000``).
+The reset simulation of a final netlist that holds PEAK_MIN runs with the option.
 
 Faults
 ~~~~~~
@@ -500,3 +507,41 @@ Not covered
 * The copy of PEAK_MIN in the transform control resets to 0, not to 0x8000. No pin shows it, since
   every block samples before its picker runs.
 * The bench is at the sign-off's limit of twelve runs, so further cases must join an existing run.
+
+Release 2.0: source and layout
+------------------------------
+
+Release 2.0 lays the block out afresh from the tree's source with release 1.2's outline, pins, pin
+order and supply straps. The bench runs above judge the function. These checks tie the new source
+and layout to release 1.2 and to the boundary rule of the specification (Floorplan and power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Target
+   * - ``rtl/``, ``model/``, ``tb/`` and ``design.json`` equal release 1.2's patched copy byte for
+       byte, once the copy's paths in ``design.json`` are mapped back
+     - ``make check-source``, against the copy that ``make release-1.2-tree`` builds at release
+       1.2's commit. ``make check-source-selftest`` must fail a copy with one changed line, a copy
+       with a missing file and a missing copy
+   * - Boundary rule at the 325 signal ports on the stitched placement
+     - ``make check-boundary-placed``
+   * - Boundary rule on the final layout, with its faults
+     - ``make check-boundary`` and ``make check-boundary-selftest`` in ``make signoff``
+   * - Shift through all 16 chains of the new definition, lengths within 2%, lockups between clock
+       roots
+     - ``make scan-sim SIM_DESIGN=final``
+   * - Ports, pins, pin order and outline equal release 1.2's
+     - the sign-off's frozen check of ``signoff/mikkeli_me_rev2.toml``
+   * - Reduced DEF of release 1.2 equal to a new reduction of the rebuilt release
+     - ``make check-reduced-start``, and ``make check-reduced-start-selftest`` with one pin moved
+   * - Pin table and the abstract's PIN sections equal release 1.2's byte for byte
+     - the hand-off checks, and the two files compared with those of release 1.2's hand-off
+   * - Timing models against release 1.2's
+     - ``make compare-models``
+
+The sign-off's equivalence check compares the final netlist with a fresh synthesis of the tree's
+RTL, and its rtl check compares it with the RTL itself. The ECO levels compared theirs with the
+logical patch's netlist instead.
