@@ -518,8 +518,8 @@ orientation, as in DEF.
 Comparing releases
 ------------------
 
-Two scripts give the figures that the chip needs when a new release replaces an old one. Both read
-views as they are and never start the layout.
+Three scripts compare a new release with an old one for the chip. All of them read views as they are
+and never start the layout.
 
 ``make compare-models OLD_HANDOFF=DIR NEW_HANDOFF=DIR`` compares the late timing models of two
 hand-off folders (``NEW_HANDOFF`` defaults to ``build/handoff``, and ``OLD_RELEASE`` and
@@ -534,6 +534,15 @@ an error, unless ``--extrapolate`` is given, in which case the value is marked a
 outputs. A pin that one release has and the other lacks, or an arc that lacks a table, is an error.
 The shift models of releases 1.0 to 1.1 have no arc on 8 ``scan_out`` bits (see Timing the block),
 so the script counts the outputs without an arc in a row of its own.
+
+``make compare-release-views OLD_HANDOFF=DIR NEW_HANDOFF=DIR`` checks that a release keeps the
+old one's pins. The pin table must be equal byte for byte, and so must every PIN section of the
+abstract (from ``PIN name`` to ``END name``), in the same order. The rest of the abstract (size,
+obstructions) is not compared. One PASS or FAIL line is printed for each view, with the first line
+that differs, and a missing view fails. ``make compare-release-views-selftest OLD_HANDOFF=DIR``
+compares the folder with itself and then with copies in which ``clk`` has moved one M4 track, once in
+the abstract and once in the pin table, and with a copy that lacks the abstract. Each copy must fail
+on its changed view alone.
 
 ``make output-load-reach`` times the final layout (``FINAL_DEF``, ``FINAL_SPEF``, and
 ``FINAL_NETLIST`` next to the DEF) at SS with each of 4, 50, 100, 200 and 400 fF

@@ -115,3 +115,16 @@ rev2-timing: $(REV2_TIMING) release-1.2
 	$(call release_make,1.2,$(RELEASE_1_2_TIMING))
 	@for step in $(REV2_TIMING_STEPS); do \
 	  echo "== $$step"; cat $(RELEASES_DIR)/1.2/build/eco2/reports/ports_eco_$$step.rpt $(REV2_REPORTS)/ports_$$step.rpt; done
+
+# Release 1.2's pin table and abstract from its rebuilt layout, against this build's hand-off
+RELEASE_1_2_HANDOFF = $(RELEASES_DIR)/1.2/build/handoff
+
+.PHONY: release-1.2-views compare-release-1.2-views compare-release-1.2-views-selftest
+release-1.2-views: release-1.2
+	$(call release_make,1.2,handoff-pins handoff-abstract)
+
+compare-release-1.2-views: release-1.2-views
+	$(MAKE) --no-print-directory compare-release-views OLD_HANDOFF=$(RELEASE_1_2_HANDOFF)
+
+compare-release-1.2-views-selftest: release-1.2-views
+	$(MAKE) --no-print-directory compare-release-views-selftest OLD_HANDOFF=$(RELEASE_1_2_HANDOFF)

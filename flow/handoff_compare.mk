@@ -43,3 +43,45 @@ compare-models-selftest:
 	@grep -E '^streams +ss +func +clock to output at 50 fF .*\* tile_ready' $(MODEL_COMPARE_SELFTEST)/extrapolated.log \
 	  && grep 'extrapolated linearly to 50 fF' $(MODEL_COMPARE_SELFTEST)/extrapolated.log \
 	  || { cat $(MODEL_COMPARE_SELFTEST)/extrapolated.log; echo "extrapolation not marked"; exit 1; }
+
+# Pin table and abstract PIN sections of OLD_HANDOFF and NEW_HANDOFF, which must be equal byte for byte
+RELEASE_VIEWS_DIR = $(BUILD)/release_views
+RELEASE_VIEWS_SELFTEST = $(RELEASE_VIEWS_DIR)/selftest
+compare_release_views = $(PYTHON) scripts/compare_release_views.py $(1) $(2)
+
+.PHONY: compare-release-views compare-release-views-selftest
+
+compare-release-views:
+	$(require_old_handoff)
+	$(call compare_release_views,$(OLD_HANDOFF),$(NEW_HANDOFF))
+
+# OLD_HANDOFF against itself must pass. Copies with clk moved one track in the abstract or in the pin
+# table, and a folder without the abstract, must each fail on that view alone.
+compare-release-views-selftest:
+	$(require_old_handoff)
+	@rm -rf $(RELEASE_VIEWS_SELFTEST)
+	@mkdir -p $(RELEASE_VIEWS_SELFTEST)/moved_rect $(RELEASE_VIEWS_SELFTEST)/moved_row $(RELEASE_VIEWS_SELFTEST)/no_abstract
+	$(call compare_release_views,$(OLD_HANDOFF),$(OLD_HANDOFF)) > $(RELEASE_VIEWS_SELFTEST)/same.log \
+	  || { cat $(RELEASE_VIEWS_SELFTEST)/same.log; echo "OLD_HANDOFF differs from itself"; exit 1; }
+	@test "$$(grep -c '^PASS release_views ' $(RELEASE_VIEWS_SELFTEST)/same.log)" = 2 \
+	  || { cat $(RELEASE_VIEWS_SELFTEST)/same.log; echo "not both views passed"; exit 1; }
+
+	cp $(OLD_HANDOFF)/mikkeli_me_pins.csv $(RELEASE_VIEWS_SELFTEST)/moved_rect/
+	sed -f tests/cases/release_views/moved_rect.sed $(OLD_HANDOFF)/mikkeli_me.lef > $(RELEASE_VIEWS_SELFTEST)/moved_rect/mikkeli_me.lef
+	@! cmp -s $(OLD_HANDOFF)/mikkeli_me.lef $(RELEASE_VIEWS_SELFTEST)/moved_rect/mikkeli_me.lef \
+	  || { echo "moved_rect.sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call compare_release_views,$(OLD_HANDOFF),$(RELEASE_VIEWS_SELFTEST)/moved_rect),$(RELEASE_VIEWS_SELFTEST)/moved_rect.log,^FAIL release_views abstract pins: 1 of [0-9]* PIN sections .* clk differs at line 6 of its section)
+	@grep -q '^PASS release_views pin table' $(RELEASE_VIEWS_SELFTEST)/moved_rect.log \
+	  || { echo "the unchanged pin table did not pass"; exit 1; }
+
+	cp $(OLD_HANDOFF)/mikkeli_me.lef $(RELEASE_VIEWS_SELFTEST)/moved_row/
+	sed -f tests/cases/release_views/moved_row.sed $(OLD_HANDOFF)/mikkeli_me_pins.csv > $(RELEASE_VIEWS_SELFTEST)/moved_row/mikkeli_me_pins.csv
+	@! cmp -s $(OLD_HANDOFF)/mikkeli_me_pins.csv $(RELEASE_VIEWS_SELFTEST)/moved_row/mikkeli_me_pins.csv \
+	  || { echo "moved_row.sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call compare_release_views,$(OLD_HANDOFF),$(RELEASE_VIEWS_SELFTEST)/moved_row),$(RELEASE_VIEWS_SELFTEST)/moved_row.log,^FAIL release_views pin table: .* first at line 5: .clk)
+	@grep -q '^PASS release_views abstract pins' $(RELEASE_VIEWS_SELFTEST)/moved_row.log \
+	  || { echo "the unchanged abstract did not pass"; exit 1; }
+
+	cp $(OLD_HANDOFF)/mikkeli_me_pins.csv $(RELEASE_VIEWS_SELFTEST)/no_abstract/
+	$(call expect_failure,$(call compare_release_views,$(OLD_HANDOFF),$(RELEASE_VIEWS_SELFTEST)/no_abstract),$(RELEASE_VIEWS_SELFTEST)/no_abstract.log,^FAIL release_views abstract pins: cannot read)
+	@echo "PASS release views selftest: a moved abstract pin, a moved pin-table row and a missing abstract each failed on their view alone"

@@ -157,6 +157,10 @@ endif
 	@while kill -0 $$(cat $(SIGNOFF_OWN)/handoff.pid) 2> /dev/null; do sleep 20; done
 	@if [ -s $(SIGNOFF_OWN)/handoff.row ]; then cat $(SIGNOFF_OWN)/handoff.row >> $(SIGNOFF_OWN)/table; \
 	  else printf '%-22s %-15s %7s  %s\n' handoff FAIL - "no result" >> $(SIGNOFF_OWN)/table; fi
+ifeq ($(RELEASE),2.0)
+	$(call signoff_step,release-1.2-views,compare-release-1.2-views,^(PASS|FAIL) release_views)
+	$(call signoff_step,release-views-selftest,compare-release-1.2-views-selftest,^(PASS|FAIL) release views selftest)
+endif
 	@echo
 	@cat $(SIGNOFF_OWN)/table
 	@echo "logs in $(SIGNOFF_OWN)"
