@@ -47,3 +47,19 @@ mikkeli_me_eco2,setup_slack_ns,0.027413
 mikkeli_me_eco2,synth_cells,73077
 mikkeli_me_eco2,timed_endpoints,179405
 mikkeli_me_eco2,wire_length_um,672048
+mikkeli_me_rev2,bench_block_cycles,24913
+mikkeli_me_rev2,bench_workload_steady_from_ns,98575
+mikkeli_me_rev2,bench_workload_steady_to_ns,168904
+mikkeli_me_rev2,cell_area_um2,11969
+mikkeli_me_rev2,core_area_um2,59282.6
+mikkeli_me_rev2,die_area_um2,60354.3
+mikkeli_me_rev2,excepted_endpoints,680
+mikkeli_me_rev2,exceptions,10
+mikkeli_me_rev2,hold_slack_ns,0.007218
+mikkeli_me_rev2,max_delays_ns,31.5056
+mikkeli_me_rev2,period_ns,0.941
+mikkeli_me_rev2,power_mw,120.821
+mikkeli_me_rev2,setup_slack_ns,0.034812
+mikkeli_me_rev2,synth_cells,67498
+mikkeli_me_rev2,timed_endpoints,179405
+mikkeli_me_rev2,wire_length_um,693014
