@@ -199,6 +199,9 @@ include tests/sims.mk
 include tests/signoff.mk
 include tests/boundary.mk
 
+# Power of the final layout by unit and by group
+include tests/power.mk
+
 # Hand-off views for chip integration and their checks
 include flow/handoff.mk
 include flow/handoff_timing.mk
