@@ -70,7 +70,8 @@ power-by-unit-selftest: power-by-unit
 	$(call expect_failure,$(call power_split,$(POWER_SELFTEST)/macro,$(SIGNOFF_POWER_OUT)/report.json),$(POWER_SELFTEST)/macro.log,^FAIL power_by_unit: macro: the instances add up to)
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.0015; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_POWER_OUT)/report.json $(POWER_SELFTEST)/report_high.json
-	$(call expect_failure,$(call power_split,$(POWER_DIR),$(POWER_SELFTEST)/report_high.json),$(POWER_SELFTEST)/high.log,^FAIL power_by_unit: total of the units .* more than 0.1% apart)
+	$(call power_copy,high)
+	$(call expect_failure,$(call power_split,$(POWER_SELFTEST)/high,$(POWER_SELFTEST)/report_high.json),$(POWER_SELFTEST)/high.log,^FAIL power_by_unit: total of the units .* more than 0.1% apart)
 	@echo "PASS power_by_unit selftest: 6 bad inputs failed"
 
 .PHONY: power-by-unit-unknown power-by-unit-no-macro-views
