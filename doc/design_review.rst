@@ -243,7 +243,8 @@ are built from their release commits.
        well as on the final layout.
      - boundary check on the stitched placement (``make check-boundary-placed``) and on the final
        layout (``make check-boundary`` in ``make signoff``); scan shift simulation through all 16
-       chains on the final netlist (``make scan-sim SIM_DESIGN=final``)
+       chains on the final netlist (``make scan-sim SIM_DESIGN=final``); all three passed in
+       the release 2.0 run (sign-off run 12), the placement check in CI
    * - DR-31
      - minor
      - The tree's source must equal release 1.2's patched copy byte for byte, and its top module is
@@ -252,8 +253,9 @@ are built from their release commits.
        without views to bind to.
      - ``mikkeli_me_rev2`` names the sign-off configuration and nothing else. The top module and
        every view stay ``mikkeli_me``, as they did for the two ECO levels.
-     - the hand-off checks (abstract, netlist, timing models) and the pin table compared with release
-       1.2's
+     - the hand-off checks (abstract, netlist, timing models) and the pin table and abstract PIN
+       sections compared with release 1.2's (``make compare-release-1.2-views``), all passing in the
+       release 2.0 run (sign-off run 12)
    * - DR-32
      - minor
      - With release 1.2's final DEF as the frozen start, every ``make signoff`` has to rebuild
@@ -266,5 +268,5 @@ are built from their release commits.
        one. The sign-off's frozen check refuses a start that holds no cell, so the configuration
        still starts from release 1.2's final DEF as ``make release-1.2`` rebuilds and checks it, and
        that rebuild is still needed before each sign-off.
-     - the frozen check of ``signoff/mikkeli_me_rev2.toml``; ``make check-reduced-start`` in the
-       release run
+     - the frozen check of ``signoff/mikkeli_me_rev2.toml`` and ``make check-reduced-start``, both
+       passing in the release 2.0 run (sign-off run 12)

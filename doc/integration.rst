@@ -251,11 +251,13 @@ tdi, tms, tdo   40% of the tck period      40% of the tck period
 The stream and register budgets stay the same in scan shift, where the scan pins get 40% of the
 10 ns period. ``tdo`` changes on the falling edge of ``tck`` and is taken on the next rising one.
 
-The budgets assume 4 fF at every output. On release 1.2's layout, with a boundary cell at every
-output, an output interface kept its budget at SS up to 112 fF (streams) and 212 fF (register
-port), and scan and TAP outputs beyond 400 fF, while the pin cells reached their 320 ps transition
-limit at 135 to 143 fF (the table under Comparing releases). Release 1.1's outputs held to 12 to
-42 fF. The wires inside are new in release 2.0, so its loads are measured again on its own layout.
+The budgets assume 4 fF at every output. On release 2.0's layout, with a boundary cell at every
+output, an output interface keeps its budget at SS up to 171 fF (streams) and 239 fF (register
+port), and scan and TAP outputs beyond 400 fF, while the pin cells reach their 320 ps transition
+limit at 140 to 142 fF, so 140 fF is the usable load of every output (``make output-load-reach`` on
+the development build whose final DEF the release 2.0 run reproduced, ``49ac3ad1...``). Release
+1.2's layout held to 112 fF (streams) and 136 fF (register port), release 1.1's outputs to 12 to
+42 fF (the table under Comparing releases).
 
 The budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 For example, with a mean insertion delay of L, a tile input must be stable at its pin L + 425 ps
@@ -571,6 +573,29 @@ scan       over 400 fF        137 fF (1.1: 12)      184 fF (1.1: 58)          13
 tap        over 400 fF        143 fF (1.1: 42)      184 fF (1.1: 92)          143 fF        42 fF
 =========  =================  ====================  ========================  ============  ============
 
-Release 2.0 is compared with release 1.2 in the same way, its models by ``make compare-models``
-against release 1.2's hand-off folder and its loads by ``make output-load-reach`` on its own final
-layout.
+Release 2.0 is compared with release 1.2 in the same way: its models by ``make compare-models``
+against release 1.2's hand-off folder built from its commit, its loads by ``make output-load-reach``
+on its own final layout, and its pins by ``make compare-release-1.2-views``. In the release 2.0 run
+the pin table and the 329 PIN sections of the abstract were release 1.2's byte for byte. The worst
+pin of each interface in the late models at SS:
+
+=========  ==============================  =====================  =====================
+Interface  Quantity                        Release 1.2            Release 2.0
+=========  ==============================  =====================  =====================
+streams    input capacitance               2.39 fF                1.15 fF
+streams    clock to output at 4 / 50 fF    659.9 / 704.5 ps       631.2 / 664.9 ps
+streams    output transition at 50 fF      117.3 ps               116.7 ps
+register   input capacitance               1.51 fF                1.09 fF
+register   clock to output at 4 / 50 fF    537.4 / 572.6 ps       508.2 / 550.9 ps
+register   output transition at 50 fF      116.0 ps               111.7 ps
+scan       input capacitance               0.79 fF                1.09 fF
+scan       clock to output at 4 / 50 fF    641.4 / 676.4 ps       670.1 / 712.8 ps
+scan       output transition at 50 fF      117.5 ps               111.6 ps
+TAP        input capacitance               0.98 fF                1.08 fF
+TAP        clock to output at 4 / 50 fF    233.7 / 277.1 ps       225.7 / 268.1 ps
+TAP        output transition at 50 fF      114.8 ps               111.1 ps
+=========  ==============================  =====================  =====================
+
+On release 2.0's layout every output keeps its budget up to 171 fF (streams), 239 fF (register
+port) and beyond 400 fF (scan, TAP), and the pin cells reach their 320 ps transition at 140 to
+142 fF, so the usable load is 140 fF on the streams and 142 fF on the others.

@@ -387,7 +387,8 @@ inside the block reaches exactly one cell, whose input pin lies within 10 um of 
 nothing else, with its output pin within 10 um of the port's pin and an output transition of at most
 150 ps at SS into 50 fF, the largest load of the models and the block's own limit on input
 transition, so that one such block can drive another across the whole table. ``clk`` and ``tck``
-keep the roots of their trees, and the boundary check reports how far each root lies from its pin.
+keep the roots of their trees, and the boundary check reports how far each root lies from its pin
+(1.2 um for ``clk`` and 61.8 um for ``tck`` in the release 2.0 run).
 The rule covers 209 inputs and 116 outputs.
 
 In release 1.2 a second ECO added these cells to the layout of release 1.1. From release 2.0 the

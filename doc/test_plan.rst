@@ -447,7 +447,8 @@ test=regs              c0b29506, 3,072 words        c0b29506, 3,072 words
 
 Since every word is compared with the model, equal checksums follow from two passing runs. They add
 that the resets and BIST cut the stream after the same number of words on both releases. Release
-2.0's twelve runs must give release 1.2's checksums.
+2.0's twelve runs must give release 1.2's checksums, and in its release run (sign-off run 12) all
+twelve did.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~

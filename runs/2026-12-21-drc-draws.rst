@@ -133,3 +133,60 @@ north row first (D drawn and passed on it, c carried from an earlier layout, . u
 
 Not run: the 263 unchecked windows, among them 17 of the 30 in the south row, where the tile and
 vector pin cells stand, and density rules, which the configuration does not ask for.
+
+Release 2.0 layout, seeds 13 to 19
+----------------------------------
+
+On the layout of release 2.0 the drc check ran with the new seeds 13 to 19, each with its own
+output folder, on a copy of the development build's final views (final DEF ``49ac3ad1...``, which
+the release run reproduced), three or two threads each beside other work::
+
+    signoff run signoff/mikkeli_me_rev2.toml -D build=COPY --only drc --seed N -j 3 --out DIR
+
+============ ========== ================================================= ======
+draw         windows    markers                                           judged
+============ ========== ================================================= ======
+default      126        95,888 in 16 rules that stock blocks break too    0
+seed 13      126        96,812 in 16 such rules                           0
+seed 14      126        96,438 in 15 such rules                           0
+seed 15      126        94,847 in 16 such rules                           0
+seed 16      126        96,142 in 16 such rules                           0
+seed 17      126        96,354 in 15 such rules                           0
+seed 18      126        95,586 in 16 such rules                           0
+seed 19      126        96,618 in 15 such rules                           0
+============ ========== ================================================= ======
+
+Every draw passed (``PASS drc 3 of 3 items passed``), in 1,437 to 2,233 s each. The default draw is
+the development sign-off's; the release run's ``make signoff`` and release bars drew the same
+windows and passed. ``scripts/drc_windows.py`` over the eight draws (160 s on four processes)
+counts 348 different windows drawn and passed on the new layout, 55.2% of the 630, and 282
+unchecked. The new layout shares no window with the earlier ones, and their draws' folders were
+not kept, so nothing is carried. The draws added 74, 38, 36, 28, 15, 17 and 14 new windows in
+turn. Map of release 2.0's windows, north row first (D drawn and passed, . unchecked)::
+
+  20  DD.....D.DDD.D.......D.D....D.
+  19  ......D..DDD.DD......D.D..D...
+  18  ...D...D.DDD..D...D..DD...D...
+  17  ...D...D.DDD.D...D.D.DDD....D.
+  16  ..D....DD.DDD.D....DDDDD...DD.
+  15  ..D...D..DDD.D....D..DDDDDDDD.
+  14  ..D..D....DD.........DDDDDDDD.
+  13  ..D...D......DD......DDDDDDD..
+  12  ..DDDD.D..D..DDD.DDD..DDDDDDD.
+  11  .DDDDDDDDD.DDDDDDDDDDDDDDDD...
+  10  .DDDDDDD.DDDDD..DDDDDDDDDDD...
+   9  DDDDDDDDDDD.DDDDDDDDDDDDDD....
+   8  .DDDDDDDDDD.DDDD.DD.DDDDDDD...
+   7  DDDDDDDDDD.D........DDDDDDD...
+   6  DDDDDDDDDDD..D..D.DD.DDDDDDD.D
+   5  D.DD.DDDDDD..D...DDDDDDDDDD...
+   4  ..DDDDDDDDD.....DDDDDDDDDDD...
+   3  ..DD.D..DD.....D.DDDDDDDD..DD.
+   2  ......DDDD...D...D..DDDDD....D
+   1  D.....D.DD...D.DDD.DDDDDD.....
+   0  ....D.DDDD...D.DDD.DDDDDD..D.D
+
+The draws favour the logic in the middle rows. The north band's macro columns and the east edge
+stay thinly drawn, and 13 of the 30 windows of the south row, where the pin-cell strips lie, are
+unchecked. Not run: the remaining 282 windows, and density rules, which the configuration does not
+ask for.

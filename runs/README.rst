@@ -62,6 +62,12 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-22   9d54e7b   hand-off SDC check    check-handoff-sdc,     \-          \-       \-        \-         \-      11,937.7   release 1.2, after the release
                   on run 11's views     PASS
 12-22   (dev)     DRC seeds 11, 12      drc only, PASS         \-          \-       \-        \-         \-, 0   11,937.7   DRC over further windows
+12-22   eec1287   first placement 2.0   placement              +28.1 ps    0        \-        \-         \-      n/r        release 2.0
+12-22   3a5d4e5   2.0 development       sign-off, FAIL         +34.8 ps    0        +7.2 ps   0          0, 0    11,969.0   release 2.0, record missing
+12-22   3a5d4e5   2.0 figures           --record, PARTIAL      +34.8 ps    0        +7.2 ps   \-         \-      11,969.0   release 2.0
+12-22   (dev)     DRC seeds 13 to 19    drc only, PASS         \-          \-       \-        \-         \-, 0   11,969.0   release 2.0
+12-22   0c81385   sign-off run 12       sign-off, PASS         +34.8 ps    0        +7.2 ps   0          0, 0    11,969.0   release 2.0
+12-22   0c81385   release bars          --release, PASS        +34.8 ps    0        +7.2 ps   0          0, 0    11,969.0   release 2.0, --release
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
@@ -71,4 +77,6 @@ sign-off of the first ECO layout on a copy of the released build (frozen and equ
 release 1.1 record), run 8 the first ``make signoff`` of release 1.1 from a fresh clone, and run 9
 the release 1.1 run. The boundary ECO's trials ran on a copy of release 1.1's build; run 10 is the
 first release 1.2 run, whose hand-off row failed, and run 11 the release 1.2 run. The release 1.0 rebuild ran
-``make final`` alone on a fresh clone of that release, to compare its final DEF with run 7's.
+``make final`` alone on a fresh clone of that release, to compare its final DEF with run 7's. Run 12
+is the release 2.0 run; its development sign-off and the seeded DRC draws ran on a build of the same
+final DEF (``49ac3ad1...``).

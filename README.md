@@ -10,97 +10,122 @@ full scan, memory BIST and a TAP.
 
 ![Routed mikkeli_me](doc/images/routed.png)
 
-The picture is the routed design of releases 1.0 and 1.0.1, which share one layout: the transpose,
-spectrum, best-error and candidate macros in the north band, the four tile macros in a row in the
-south, the stream pins beside them on the south edge and the other pins on the west edge. Release
-1.1 is that layout with a functional ECO, and release 1.2 that of release 1.1 with a boundary cell at
-every signal port; every cell of the earlier layout stands where it stood.
+The picture is the routed design of release 2.0 (`make doc-routed-picture`, development build
+whose final DEF the release run reproduced, `49ac3ad1...`): the transpose, spectrum, best-error and
+candidate macros in the north band, the four tile macros in a row in the south, the stream pins
+beside them on the south edge with their pin cells in strips under the pins, and the other pins on
+the west edge. Releases 1.0 to 1.2 share one earlier layout, which releases 1.1 and 1.2 changed by
+ECO.
 
-![ECO of release 1.1](doc/images/eco1.png)
+## Release 2.0
 
-The second picture (`make eco-picture`, from the layout of the release 1.1 run) draws only what the
-ECO added and rerouted: PEAK_MIN and the decode beside the register port on the west edge, the copy
-beside FLOOR's copy, and its sixteen buffer chains to the peak picker in the north band.
-
-![ECO of release 1.2](doc/images/eco2.png)
-
-The third picture (`make eco2-picture`, from the development build whose final DEF the release 1.2
-run reproduced, `04ca4828...`) draws what the second ECO added and rerouted: the pin cells along
-the west edge and under the tile and vector pins on the south edge, and the wires from them to the
-first and last cells that they now drive or take over.
-
-## Release 2.0 (in progress)
-
-The tree now holds release 2.0's source: `rtl/`, `model/`, `tb/` and `design.json` are release
+The release commit is 0c81385. Release 2.0 lays the block out afresh from the tree's own source,
+for the chip's next tapeout, with release 1.2's function, outline, pins and pin order
+(`runs/2026-12-22-release-2.0.rst`). `rtl/`, `model/`, `tb/` and `design.json` are release
 1.0.1's with the PEAK_MIN change applied, the same bytes as the patched copy that release 1.2's
-build makes (`make check-source`, with a bad copy in `make check-source-selftest`, both in CI). The
-block is to be laid out afresh from it with release 1.2's pins and outline
-(`signoff/mikkeli_me_rev2.toml`).
+build makes (`make check-source`). The boundary cells are inserted by the flow: one fixed cell at
+each signal port's pin after pin placement (`flow/boundary_cells.tcl`), and the scan ports' cells
+at stitching. Cell places, clock tree, scan order and wires are new.
 
-![First placement of release 2.0](doc/images/placed.png)
+What changed for the chip: new views of the same block. The top module is still `mikkeli_me`
+(`mikkeli_me_rev2` names the sign-off configuration only), the pin table and the abstract's PIN
+sections are release 1.2's byte for byte, the TAP map is unchanged, and the boundary rule holds at
+all 325 signal ports. The scan-chain definition is new (16 chains of 1,064 to 1,065 cells, 39
+lockups), so the chip's scan patterns must be generated again. The integration notes say what the
+chip must redo.
 
-The picture is the first placement of the new source (development build at eec1287): the pin
-cells stand in the west edge's column and in the two strips under the tile and vector pins on the
-south edge.
+![Placement of release 2.0](doc/images/placed.png)
 
-Done at eec1287:
+The placement (`make doc-picture`, same build) shows the pin cells in the west edge's column and in
+the two strips under the tile and vector pins on the south edge. Global route found its only
+crowding under the vector pins (364 tracks of overflow, 0.1% of the die over capacity), which
+detailed routing cleared.
 
-- The flow puts a fixed pin cell at every signal port after pin placement and before global
-  placement (`flow/boundary_cells.tcl`, `flow/pin_cells.tcl`): BUFx4f on the inputs and BUFx6f
-  (LVT) on the outputs, each within 2.0 um of its pin, the nets to the pins kept from repair. The
-  scan stitching adds the pin cells of the 32 scan ports. The first placement of the new source
-  holds 209 input and 116 output pin cells, 16 chains of 17,033 cells with 39 lockups, and meets
-  setup at placement (+28.1 ps at SS, `make place`, development build).
-- CI (`.ci/run` on a clean clone of eec1287, empty home folder) passed in 245 s: the source check
-  and its three bad copies, the function checks of the new configuration (4 passed), the simulation
-  checks, and the placement's floorplan, constraint, equivalence (equivalent) and early checks.
-- `make release-1.0.1`, `make release-1.1` and `make release-1.2` build those releases from their
-  release commits in worktrees under `build/releases/` and check their final DEF's SHA-256; all three
-  gave their release's checksum (`04ca4828...` for release 1.2, in 254 s).
-- `scripts/reduce_def.py` wrote `signoff/release_1.2_reduced.def` (die area, rows, pins) from release
-  1.2's rebuilt DEF; `make check-reduced-start` regenerates and compares it. The sign-off's frozen
-  check cannot use it as a start (it stops with "start.v holds no cell"), so the new configuration
-  takes release 1.2's rebuilt DEF as its start.
+The release run (sign-off run 12) was one `make signoff THREADS=8` on a fresh clone of 0c81385 with
+an empty build folder and an empty home folder. It synthesized and laid out the block (final DEF
+`49ac3ad1...`, the development build's, 2 min 25 s from the start), rebuilt release 1.2 from its
+commit for the frozen start (`04ca4828...`), ran the whole sign-off of
+`signoff/mikkeli_me_rev2.toml` with `frozen` judged, every own check and `make handoff`, and
+exited 0 after 3,916 s with no failed row: `SIGNOFF PASS mikkeli_me_rev2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`. Then, alone on that layout,
+`signoff run signoff/mikkeli_me_rev2.toml --release` gave `SIGNOFF PASS mikkeli_me_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults` in 1,341 s.
 
-Open: routing and sign-off of the new layout, the boundary check on the stitched placement and on
-the final layout, the timing, power and model tables against release 1.2, the DRC draws, the
-hand-off and the release run. Until then the figures below are release 1.2's, and releases 1.1 and
-1.2 are built from their commits with `make release-1.1` and `make release-1.2`, not from this
-tree's ECO rules.
+| Figure | Release 1.2 | Release 2.0 |
+|---|---|---|
+| Setup at SS, every mode but shift / shift | +27.4 / +713.8 ps | +34.8 / +706.4 ps |
+| Hold at FF, every mode | +7.6 ps | +7.2 ps |
+| Register-port cone, setup at SS, placement / extracted | -4.6 / +23.0 ps | +49.9 / +48.8 ps |
+| Power at the workload, TT | 121.05 mW | 120.82 mW |
+| IR drop, VDD / VSS | 2.07% / 1.91% | 2.05% / 1.96% |
+| Clock skew, port skew at SS | 19.6, 7.2 ps | 26.4, 12.8 ps |
+| Routed utilization, wire length | 52.81%, 672,048 um | 52.86%, 693,014 um |
+| Hold buffers | 822 | 798 |
+| Layout from RTL | three layouts, about 8 minutes | one layout, 2 min 25 s |
+
+The record explains each loss of more than 5 ps on a port path (streams input setup -6.6 ps, scan
+and TAP input hold -16.6 and -32.2 ps, all still above the block's worst hold) and in shift setup
+(-7.3 ps). The workload's power by unit and by group is in the record too: outside the SRAM
+estimates the largest consumers are `u_xform` (27.2 mW, its FFT engine's flops clocked almost
+every cycle), `u_assign` (2.6 mW) and `u_besterr` (1.0 mW).
+
+Signed off: the whole sign-off of `signoff/mikkeli_me_rev2.toml` with `frozen` judged against
+release 1.2 (SIGNOFF PASS in every mode at SS, TT and FF) and with the release bars, every own
+check of the new layout and final netlist, the boundary rule on the stitched placement (CI) and the
+final layout with its faults, and every hand-off view with its check, in the one release run.
+
+Open:
+
+- DRC: eight draws on the new layout (the default and seeds 13 to 19) drew and passed 348 of
+  630 windows; 282 stay unchecked, 13 of the 30 in the south row among them.
+- The pin cells are set dont-touch as cells as well as nets, so no repair resizes them, where the
+  plan allows resizing in place. None needed it: every output's transition at 50 fF is 111 to
+  117 ps against 150 ps.
+- The sign-off's frozen check refuses the reduced DEF of release 1.2 (it wants a cell in the start),
+  so every `make signoff` rebuilds release 1.2 from its commit (about four and a half minutes);
+  the reduced DEF is still regenerated and compared in each run.
+- The power split by unit shares the cells without hierarchy (about 55,000) among units by their
+  loads, which no hierarchical netlist has checked, and the SRAMs' power is an estimate.
+- `make compare-models-selftest` is written for release 1.1's hand-off folder and fails with
+  release 1.2's (it expects `tile_ready` as the streams' worst output at 50 fF, where release 1.2's
+  is `vec_valid`); the comparison itself ran against release 1.2's models built from its commit
+  outside the release run. `make check-boundary-placed-selftest` is not in CI (about 45 s).
+- The open items of release 1.2 that concern the bench stand: the PEAK_MIN sampling edge is
+  bracketed to 28 edges, the negative-threshold case is one block of made-up pictures, and the
+  FFT engine's busy term survives the top-level bench and is caught only by the engine's unit bench.
 
 ## Targets and results
 
-Figures are from the release 1.2 run (sign-off run 11, commit 6a25144) unless the row
-names another run.
+Figures are from the release 2.0 run (sign-off run 12, commit 0c81385) unless the row names
+another run. The commits after 0c81385 add the power split by unit, the records and these documents,
+and change neither the design nor the flow.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Whole sign-off of the boundary-cell configuration, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release run | 6a25144 |
-| Release bars of the sign-off | nothing open | `SIGNOFF PASS mikkeli_me_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults` (2,619 s, report release=true), run alone after `make signoff` | release run, `--release` | 6a25144 |
-| Frozen start: ports, pins, pin order, outline, placement of release 1.1 | unchanged | 5 of 5 unchanged, the 21 removed port buffers named under `frozen.except`; 164 cells added, 21 removed, 1 changed in place, 0 moved, 330 nets rerouted | release run | 6a25144 |
-| Cells added by the ECO, hold buffers included | at most 700 | 164 (no hold buffer was needed) | release run | 6a25144 |
-| Boundary rule at the 325 signal ports | every port | 325 of 325; worst output transition at 50 fF 117.6 ps (`scan_out[14]`; release 1.1: 681.7 ps and 164 ports failing); `clk` 1.2 um and `tck` 71.3 um from their first cells | own boundary check | 6a25144 |
-| Register port's cone, setup at SS (`reg_addr` into `reg_rdata`) | 0 ps or more | +23.0 ps on the extracted wires (release 1.1: +18.8 ps); -4.6 ps at placement before the route stage's repair (+15.5 ps) | `make eco2-timing` in the release run | 6a25144 |
-| Setup, every mode, slow corner | 0 ps or more | +27.4 ps (func, mbist, capture, tap), +713.8 ps (shift) | release run | 6a25144 |
-| Hold, every mode, fast corner | 0 ps or more | +7.6 ps | release run | 6a25144 |
-| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.07%, VSS 1.91% | release run | 6a25144 |
-| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 6a25144 |
-| Vector stream | equal to release 1.1's | 11 of the 12 runs' vector checksums equal release 1.1's; peak_min holds four more cases | bench of each release, test plan | 6a25144 |
-| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um, unchanged | release run | 6a25144 |
-| Bench runs | all pass, under 40 s | 12 of 12 | release run | 6a25144 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 19 of 20 in control; the same two survivors as release 1.0.1, argued in `tb/pending` and the test plan | release run, default draw | 6a25144 |
-| RTL coverage | 90% of lines and branches | 97.7% lines, 95.2% branches | release run | 6a25144 |
-| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 67,498 in the synthesis of the patched RTL, as release 1.1 | own cell count | 6a25144 |
-| Routed utilization and outline | 53% at 1.4:1 | 52.81% in the unchanged 290.68 x 207.63 um die | own routed-area check | 6a25144 |
-| Clock at the registers, slow corner | port skew at most 47 ps | mean 315.7 ps, skew 19.6 ps, port skew 7.2 ps | release run | 6a25144 |
-| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,062 to 1,079 cells (spread 1.6%), 39 lockups, 20,527 shifts without an error on the final netlist; chain definition equal to release 1.1's | own scan simulation | 6a25144 |
-| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 16 of 16 runs on the final netlist | own MBIST simulation | 6a25144 |
-| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist with the PEAK_MIN read, 1,877 cycles checked | own reset simulation | 6a25144 |
-| SLVT share | at most 25% of cells | 0% | own SLVT check | 6a25144 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 6a25144 |
-| DRC over further windows | no judged marker | release 1.2's layout: 0 judged markers in seven draws (the default and seeds 7 to 12); 367 of 630 windows checked by content, 325 drawn on it and 42 unchanged from release 1.1 or 1.0.1; 263 unchecked | `runs/2026-12-21-drc-draws.rst` | 6a25144 |
-| Power at the workload | reported | 121.0 mW, of it 82.0 mW the SRAM estimates and 7.8 mW the clock | release run | 6a25144 |
-| Hand-off views | every view built and checked | every view built and every check passed in the run: models of all five modes at SS and FF time 324 of 324 ports and lie within 2 ps of flat timing (worst 0.72, 0.82 and 1.11 ps at 4, 12 and 35 fF), abstract 0 problems; pin table, abstract pins, scan-chain definition and TAP map equal release 1.1's byte for byte | `make handoff` in the release run | 6a25144 |
+| Whole sign-off of `mikkeli_me_rev2`, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_rev2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults` (the lock had nothing to compare in that clone) | release run | 0c81385 |
+| Release bars of the sign-off | nothing open | `SIGNOFF PASS mikkeli_me_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults` (1,341 s, report release=true), run alone after `make signoff` | release run, `--release` | 0c81385 |
+| Frozen against release 1.2: ports, pins, pin order, outline | unchanged | 4 of 4 unchanged (start: release 1.2's final DEF rebuilt from its commit, `04ca4828...`) | release run | 0c81385 |
+| Source equal to release 1.2's patched copy | byte for byte | 39 of 39 files | own source check, release run | 0c81385 |
+| Boundary rule at the 325 signal ports | every port | 325 of 325 on the final layout and on the stitched placement; worst output transition at 50 fF 112.3 ps at placement; six faults each failing at its port | own boundary checks | 0c81385 |
+| Register port's cone, setup at SS (`reg_addr` into `reg_rdata`) | 0 ps or more | +48.8 ps on the extracted wires, +49.9 ps at placement (release 1.2: +23.0, -4.6 ps) | `make rev2-timing`, development build | 0c81385 |
+| Setup, every mode, slow corner | 0 ps or more | +34.8 ps (func, mbist, capture, tap), +706.4 ps (shift) | release run | 0c81385 |
+| Hold, every mode, fast corner | 0 ps or more | +7.2 ps | release run | 0c81385 |
+| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.05%, VSS 1.96% | release run | 0c81385 |
+| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 0c81385 |
+| Vector stream | equal to release 1.2's | all 12 runs' vector checksums equal release 1.2's | release run, bench | 0c81385 |
+| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um, unchanged | release run | 0c81385 |
+| Bench runs | all pass, under 40 s | 12 of 12 | release run | 0c81385 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 20 of 20 in control | release run, default draw | 0c81385 |
+| RTL coverage | 90% of lines and branches | 97.7% lines, 95.2% branches | release run | 0c81385 |
+| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 67,498 | own cell count | 0c81385 |
+| Routed utilization and outline | 53% at 1.4:1 | 52.86% in the unchanged 290.68 x 207.63 um die | own routed-area check | 0c81385 |
+| Clock at the registers, slow corner | port skew at most 47 ps | mean 316.3 ps, skew 26.4 ps, port skew 12.8 ps; own check 32.5 ps skew, 354.4 ps insertion | release run | 0c81385 |
+| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,064 to 1,065 cells (spread 0.09%), 39 lockups, 20,261 shifts without an error on the final netlist | own scan simulation | 0c81385 |
+| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 16 of 16 runs on the final netlist | own MBIST simulation | 0c81385 |
+| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist with the PEAK_MIN read, 1,877 cycles checked | own reset simulation | 0c81385 |
+| SLVT share | at most 25% of cells | 0% | own SLVT check | 0c81385 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 0c81385 |
+| DRC over further windows | no judged marker | release 2.0's layout: 0 judged markers in eight draws (the default and seeds 13 to 19); 348 of 630 windows drawn and passed on it, 282 unchecked | `runs/2026-12-21-drc-draws.rst`, `runs/2026-12-22-release-2.0.rst` | 0c81385 |
+| Power at the workload | reported | 120.8 mW, of it 82.0 mW the SRAMs (40.0 mW estimates) and 7.4 mW the clock tree; by unit in the record | release run, `make power-by-unit` | 0c81385 |
+| Hand-off views | every view built and checked | every view built and every check passed in the run: models of all five modes at SS and FF time 324 of 324 ports and lie within 1 ps of flat timing (worst 0.65, 0.79 and 0.76 ps at 4, 12 and 35 fF), abstract 0 problems; pin table and abstract PIN sections equal release 1.2's byte for byte, TAP map equal to the one release 1.2's commit builds, scan-chain definition new | `make handoff` in the release run | 0c81385 |
 
 Records of the runs and the table of runs are in `runs/`. The statement of work asks for one flat
 block, so timing across levels of a hierarchy does not apply: there is one level.
@@ -111,6 +136,12 @@ The release commit is 6a25144. Release 1.2 puts a boundary cell at every signal 
 placed and routed block of release 1.1 by a second ECO (`eco/eco2.mk`,
 `runs/2026-12-21-release-1.2.rst`). The function does not change: the ECO's netlist is proven equal
 to release 1.1's final netlist, scan included, before any layout work.
+
+![ECO of release 1.2](doc/images/eco2.png)
+
+The picture (`make eco2-picture` in release 1.2's tree) draws what the second ECO added and
+rerouted: the pin cells along the west edge and under the tile and vector pins on the south edge,
+and the wires from them to the first and last cells that they now drive or take over.
 
 What changed for the chip: every input net inside the block reaches one cell within 10 um of its
 pin, and every output is driven by a cell of its own within 10 um of its pin (a BUFx6f in the fast
@@ -197,6 +228,12 @@ Open:
 
 The release commit is b2d5364. Release 1.1 adds PEAK_MIN at offset 0x18 to the placed and
 routed block of release 1.0.1 by a functional ECO (`eco/`, `runs/2026-12-21-release-1.1.rst`).
+
+![ECO of release 1.1](doc/images/eco1.png)
+
+The picture (`make eco-picture` in release 1.1's tree) draws only what the ECO added and rerouted:
+PEAK_MIN and the decode beside the register port on the west edge, the copy beside FLOOR's copy,
+and its sixteen buffer chains to the peak picker in the north band.
 
 What changed for the chip: a local maximum of the correlation surface is a peak only if its
 sample is at least PEAK_MIN, a signed 16-bit threshold (bits 31:16 read 0), so low-contrast blocks
@@ -310,35 +347,35 @@ It runs, in three groups side by side: the sign-off's function checks on the new
 `signoff/mikkeli_me_rev2.toml`, the source check against release 1.2's patched copy (built in a
 worktree of its release commit, so CI needs a clone with history) and the fault cases of the source
 and reduced-start checks; the simulation checks and their fault cases, with the hand-off checks that
-need no layout; and the flow from synthesis to the stitched placement with its floorplan, constraint
-and equivalence checks and the sign-off's early checks.
+need no layout; and the flow from synthesis to the stitched placement with its floorplan, constraint,
+boundary and equivalence checks and the sign-off's early checks.
 
-`make signoff` does not run in this tree yet: its default still takes the ECO rules below, which
-would patch the tree's source a second time. Releases 1.0.1 to 1.2 are built from their release
-commits (`make release-1.0.1`, `make release-1.1`, `make release-1.2`), where `make signoff` runs as
-it did for each release. The rules as they stood at release 1.2:
+`make signoff` builds release 2.0 from a clean checkout (`RELEASE=2.0`, the default): synthesis
+and the layout to GDS (`make final`), release 1.2 from its release commit in a worktree under
+`build/releases/1.2` with its DEF's SHA-256 checked (the start of the frozen check), the whole
+sign-off of `signoff/mikkeli_me_rev2.toml`, the own checks on the final netlist and layout (cell
+count, SLVT share, routed utilization, clock tree, floorplan, MBIST, reset and scan simulations,
+the boundary rule and its faults, the reduced start against a fresh rebuild, the source check),
+`make handoff`, and the pin table and abstract PIN sections against release 1.2's with their
+faults. Then, alone, `signoff run signoff/mikkeli_me_rev2.toml --release` applies the release bars.
 
-- Release 1.2 (the default): `make signoff` builds release 1.0.1's layout (`make final`) and checks
-  its DEF against that release's checksum, runs the first ECO (`make eco-final`) and checks its DEF
-  against release 1.1's, runs the second ECO of `eco/eco2.mk` (`make eco2`, with the stages
-  `eco2-patch`, `eco2-equiv`, `eco2-place`, `eco2-route`, `eco2-final` into `build/eco2/`), the
-  whole sign-off of `signoff/mikkeli_me_eco2.toml`, the own checks on the second ECO's final netlist
-  and layout, the boundary check, the ECOs' bad patches, and `make handoff` for it.
-- Release 1.1: `make signoff RELEASE=1.1` does the same up to the first ECO and signs off
-  `signoff/mikkeli_me_eco1.toml` and its views, as in its release run.
-- Release 1.0.1: `make final` alone builds its layout, and `make signoff RELEASE=1.0.1` selects
-  `signoff/mikkeli_me.toml` and its hand-off views (not run since release 1.1 came in).
+Earlier releases are built from their release commits, each in a worktree under `build/releases/`
+with its final DEF's SHA-256 checked: `make release-1.0.1` (735e671), `make release-1.1` (b2d5364)
+and `make release-1.2` (6a25144). In such a worktree `make signoff` runs as it did for that
+release. The ECO stages stay in `eco/`; `RELEASE=1.2` and `RELEASE=1.1` select them, but they patch
+a copy of the source and so serve a tree whose source is release 1.0.1's, as at those commits.
 
 `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`. Nothing else may run make in the
 same folder meanwhile: the thread count is part of the stage stamps, so a call with another
 `THREADS` starts the layout again. `make place`, `make cts`, `make route` and `make final` run the
 layout stages one by one. Each stage is redone only when the content of its inputs changes.
-`make eco-timing` writes the register port's timing before and after the first ECO, and `make
-eco2-timing` the port paths of every interface before and after the second, at placement and on the
-extracted wires. `make eco-picture` and `make eco2-picture` draw each ECO's cells and wires
-(`doc/images/eco1.png`, `doc/images/eco2.png`). `make check-boundary` judges the boundary rule on the
-final layout, and `scripts/drc_windows.py` counts the DRC windows that the sign-off's draws have
-checked on the newest layout and on earlier ones.
+`make rev2-timing` writes the port paths of every interface and the register port's cone of
+release 2.0 beside release 1.2's, at placement and on the extracted wires, and `make power-by-unit`
+splits a sign-off power run by unit and group. In the worktrees of releases 1.1 and 1.2, `make
+eco-picture` and `make eco2-picture` draw each ECO's cells and wires. `make check-boundary` judges
+the boundary rule on the final layout and `make check-boundary-placed` on the stitched placement,
+and `scripts/drc_windows.py` counts the DRC windows that the sign-off's draws have checked on the
+newest layout and on earlier ones.
 
 Tools needed: the `signoff` command, which is the project's sign-off; the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`; OpenROAD with
