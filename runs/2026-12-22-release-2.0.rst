@@ -224,6 +224,8 @@ Boundary rule                              325 of 325 ports          325 of 325 
 Scan chains                                1,062 to 1,079 cells      1,064 to 1,065 cells
 Layout time, RTL to final DEF              about 8 minutes (three    2 min 25 s
                                            layouts)
+make signoff, whole run                    6,657 s                   3,916 s
+Release bars alone                         2,619 s                   1,341 s
 =========================================  ========================  ========================
 
 The wire is 3% longer: the new layout routes the boundary cells' wires from the start and the

@@ -349,6 +349,7 @@ worktree of its release commit, so CI needs a clone with history) and the fault 
 and reduced-start checks; the simulation checks and their fault cases, with the hand-off checks that
 need no layout; and the flow from synthesis to the stitched placement with its floorplan, constraint,
 boundary and equivalence checks and the sign-off's early checks.
+On a clean clone of 38b5848 with an empty home folder, `.ci/run` passed in 4 min 18 s.
 
 `make signoff` builds release 2.0 from a clean checkout (`RELEASE=2.0`, the default): synthesis
 and the layout to GDS (`make final`), release 1.2 from its release commit in a worktree under
