@@ -46,8 +46,9 @@ Tile stream
 -----------
 
 A beat transfers at a rising edge of ``clk`` where ``tile_valid`` and ``tile_ready`` are both 1. A
-block is 512 beats. Beats 0 to 255 carry tile A (the previous frame) and beats 256 to 511 carry
-tile B (the current frame). Beat *i* of a tile holds row *i*/4 (rounded down) and the pixels
+beat that has not been taken may be withdrawn or replaced. Only the beat present at a transfer edge
+counts. A block is 512 beats. Beats 0 to 255 carry tile A (the previous frame) and beats 256 to 511
+carry tile B (the current frame). Beat *i* of a tile holds row *i*/4 (rounded down) and the pixels
 16(*i* mod 4) to 16(*i* mod 4)+15 of that row, so pixel *x* sits in bits 8(*x* mod 16)+7 to
 8(*x* mod 16).
 
@@ -71,8 +72,9 @@ reset, after a BIST run and after beat 511 of a block, until a beat with bit 13 
 
 The block holds two tile pairs and fills them in turn. ``tile_ready`` is 1 while the buffer that the
 next beat goes to is free and the core is out of reset, also for beats that will be dropped. A
-buffer becomes free once the assignment of its block has read the tiles. From then on, a source that
-keeps ``tile_valid`` at 1 has the 512 beats of a block taken in 512 consecutive cycles.
+buffer becomes free once the assignment of its block has read the tiles, which is before the block's
+last vector word is offered. From then on, a source that keeps ``tile_valid`` at 1 has the 512 beats
+of a block taken in 512 consecutive cycles.
 
 Vector stream
 -------------
@@ -98,11 +100,12 @@ Bits     Field
 63:55    Zero
 =======  =====================================================================
 
-Candidate indices 0 to 3 are the block's own peaks, 4 is the best candidate of the left neighbour,
-5 that of the upper-left, 6 that of the upper and 7 that of the upper-right neighbour. Positive
-*vx* means that the content moved right from tile A to tile B, and positive *vy* that it moved
-down, so the pixel at *p* in A matches B at *p* + *v*. Every vector lies within 14.5 pixels
-(232/16) in each axis.
+Candidate indices 0 to 3 are the block's own peaks, 6 is the best candidate of the upper neighbour
+and 7 that of the upper-right. Indices 4 and 5 come from the block loaded just before (its best
+candidate, and the upper entry that it read), which are the left and upper-left neighbours' when the
+blocks of a frame arrive in raster order. Positive *vx* means that the content moved right from tile
+A to tile B, and positive *vy* that it moved down, so the pixel at *p* in A matches B at *p* + *v*.
+Every vector lies within 14.5 pixels (232/16) in each axis.
 
 The specification gives the arithmetic that produces the words, and the reference model
 ``model/mikkeli_model.py`` computes them bit for bit. For example, the model gives *vx* = 80 and
@@ -150,8 +153,9 @@ Offset   Name        Access  Reset         BIST       Fields
 =======  ==========  ======  ============  =========  ==============================================
 
 Other addresses, unaligned ones included, read 0 and ignore writes. The first unmapped aligned
-address is 0x1C (0x18 in release 1.0.1, which had no PEAK_MIN). BLOCKS counts up one cycle after
-the transfer of a block's last word (*px* = *py* = 31).
+address is 0x1C (0x18 in release 1.0.1, which had no PEAK_MIN). BLOCKS takes the new count at the
+edge after the transfer of a block's last word (*px* = *py* = 31), so a read whose edge 0 comes at
+least two edges after that transfer returns it. LAST_TAG takes the tag at the transfer of beat 511.
 
 =====  =================  ========================================================================
 Bit    Name               Meaning
@@ -211,7 +215,8 @@ Bit      Name       Meaning
 =======  =========  ===========================================================================
 
 Done and running reach the TAP through two ``tck`` flops, so they show a change two ``tck`` cycles
-late. A fail flag is 1 if any read of its macro returned a wrong word.
+late. ``trst_n`` does not reset these flops. A fail flag is 1 if any read of its macro returned a
+wrong word.
 
 Because done falls two ``tck`` cycles late, the flags of the previous run are still shown for two
 ``tck`` cycles after the Update-DR that starts a new run, while the new run clears them. A
@@ -241,9 +246,10 @@ word that was offered and not yet taken is withdrawn. Afterwards the block drops
 first beat, as after a reset. The register port keeps working, and FLOOR, SCRATCH and PEAK_MIN
 keep their values.
 
-A rising edge of the level is ignored while a run is in progress and while the core is in reset.
-A second run therefore needs the level to go to 0 and back to 1 once the first run has ended and
-the core is out of reset.
+A rising edge of the level is ignored if the third ``clk`` edge after it, at which its run would
+begin, is not later than the edge at which the core leaves reset or the previous run ends. A second
+run therefore needs the level to go to 0 and rise again late enough for its run to begin after the
+first has ended.
 
 Resets
 ------
@@ -318,8 +324,10 @@ First block of a frame                     The candidate history is cleared, so 
                                            ``tile_ready`` stays 0
 BIST start while blocks are in progress    The blocks are lost as at a reset. Words already
                                            taken stay valid, the rest of the block never comes
-MBIST_CONTROL rising during a run          Ignored, the run goes on
-MBIST_CONTROL rising while rst_n resets    Ignored, no run starts afterwards
+MBIST_CONTROL rising during a run          Ignored, the run goes on, unless its run would
+                                           begin after this one ends
+MBIST_CONTROL rising while rst_n resets    Ignored, unless its run would begin after the
+                                           core leaves reset
 ``rst_n`` during a BIST run                The run aborts, done and the fail flags clear, and
                                            it does not restart
 ``trst_n`` during a BIST run               The run goes on and sets done at its end

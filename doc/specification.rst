@@ -30,9 +30,10 @@ write latency, about 80 cycles, and the normalizer adds 13 after pass 4. The oth
 cost nothing, so a block takes 24,916 cycles back to back, 1,084 cycles (4.2%) under the limit.
 The loader, the peak picker, the fit and the assignment of neighbouring blocks overlap the engine.
 
-At the vector port the interval between blocks' last vectors varies from about 24,765 to 25,185
-cycles, because each candidate adds an assignment pass of about 140 cycles. The bench therefore
-measures the steady state over whole block rows.
+At the vector port the interval between blocks' last vectors varies from about 24,633 to 25,473
+cycles within a frame, and falls to about 24,073 at a frame's first block, because each candidate
+adds an assignment pass of about 280 cycles with four lanes. The bench therefore measures the steady
+state over whole block rows.
 
 =====================================================  ==============  =============================
 Figure                                                 Value           Run
@@ -191,7 +192,8 @@ neighbours. A missing neighbour is skipped.
   core reset (and so by BIST) and by a block with the frame start bit, before that block reads
   its neighbours.
 * Upper is column *c*'s best if valid. Upper-right is column *c*\ +1's best if valid, the block is
-  not the last in its row and *c* is not 63.
+  not the last in its row and *c* is not 63. A block reads its upper and upper-right entries after
+  the block before it has written its own column.
 * Upper-left cannot be read from the memory, because the previous block has just overwritten
   column *c*-1 (design review DR-1). It is the upper entry that the previous block read, kept in a
   register, and it is missing if the previous block had no upper entry.

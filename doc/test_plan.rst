@@ -151,12 +151,12 @@ and by the flow and sign-off runs named in the design review.
 Throughput
 ----------
 
-A block's last word comes after one assignment pass of about 140 cycles for each of its
-candidates, so the interval between two blocks' last words moves with the candidate count (column
-0 has no left neighbour, row 0 no upper ones). With the workload's nine blocks the intervals are
-24,765 to 25,185 cycles. From row 1 onward each row repeats the same counts, so the bench measures
-from the last word of the first block of row 1 to that of the first block of row 2 and divides by
-the three blocks between them. This is the transform's own period.
+A block's last word comes after one assignment pass of about 280 cycles with four lanes for each of
+its candidates, so the interval between two blocks' last words moves with the candidate count
+(column 0 has no left neighbour, row 0 no upper ones). With the workload's nine blocks the intervals
+are 24,633 to 25,473 cycles. From row 1 onward each row repeats the same counts, so the bench
+measures from the last word of the first block of row 1 to that of the first block of row 2 and
+divides by the three blocks between them. This is the transform's own period.
 
 ==================  ===========  ===================================================================
 Figure              Value        Run
