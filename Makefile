@@ -198,6 +198,7 @@ include tests/sims.mk
 # Whole sign-off with the own checks
 include tests/signoff.mk
 include tests/boundary.mk
+include tests/scan_en.mk
 
 # Power of the final layout by unit and by group
 include tests/power.mk

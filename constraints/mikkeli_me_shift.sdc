@@ -1,6 +1,6 @@
-# Scan shift at 100 MHz
+# Scan shift at 100 MHz, with scan_en free
 set clk_period 10000
-set scan_en_value 1
+set scan_en_value ""
 set test_mode_value 1
 
 set constraints_dir [file dirname [file normalize [info script]]]

@@ -249,7 +249,9 @@ tdi, tms, tdo   40% of the tck period      40% of the tck period
 ==============  =========================  ==========================
 
 The stream and register budgets stay the same in scan shift, where the scan pins get 40% of the
-10 ns period. ``tdo`` changes on the falling edge of ``tck`` and is taken on the next rising one.
+10 ns period. ``scan_en`` is timed in shift mode only, which leaves it free, against 4000 ps of its
+10 ns period. The other modes hold it by case analysis. ``tdo`` changes on the falling edge of
+``tck`` and is taken on the next rising one.
 
 The budgets assume 4 fF at every output. On release 2.0's layout, with a boundary cell at every
 output, an output interface keeps its budget at SS up to 171 fF (streams) and 239 fF (register
@@ -321,26 +323,25 @@ under 150 ps at SS up to the 50 fF end of the tables. In release 1.1 some output
 over a long wire from a small buffer, ``scan_out[15]`` about 240 um from a BUFx3 with a rising
 transition of 642 ps at 50 fF at SS.
 
-Each of the five modes has its models. The case analysis of the mode is built into the arcs, so
-``scan_en`` is 1 in the shift models and 0 in the others, and a port that the mode holds constant has
-no arcs. Only the shift models differ. The func, mbist, capture and tap models of release 1.0.1 came
+Each of the five modes has its models. The case analysis of the mode is built into the arcs, and a
+port that the mode holds constant has no arcs. ``scan_en`` is 0 in the func, mbist, capture and tap
+models, so it has no arcs there. The shift models leave it free and give it setup and hold arcs
+against ``clk``, which tell the chip how far ahead of a ``clk`` edge ``scan_en`` must settle, the
+capture edge after its fall included. Only the shift models differ. The func, mbist, capture and tap models of release 1.0.1 came
 out with the same tables, because ``test_mode`` and the mode's other settings change no path to or
 from a port outside shift. In the models ``rst_n`` and ``trst_n`` have recovery and removal checks in place of
 setup and hold.
 
-In shift mode ``scan_en`` holds the test enable of all 39 integrated clock gates at 1, so every
-gated clock runs. OpenSTA passes no rising edge through a clock gate whose enable or test enable is
-held at 1 by case analysis, and leaves the registers behind it untimed. So in the shift models of
-releases 1.0, 1.0.1 and 1.1, and in those of the first release 1.2 run (485d80a), the 8 scan inputs
-and 8 scan outputs whose chains begin or end behind a gate (``scan_in[0]`` to ``[6]`` and ``[15]``,
-``scan_out[0]`` to ``[5]``, ``[14]`` and ``[15]``) had no arc. The flat timing of the models now
-sets each such held pin to don't-care (``flow/clock_gate_cases.tcl``), so the clock passes on the
-gate's own arc, and the model check fails a model in which any port but ``clk``, ``tck`` and
-``scan_en`` lacks arcs. A chip that times the block flat in shift mode with OpenSTA and the hand-off
-SDC needs the same step: the hand-off SDC holds ``scan_en`` by case analysis as the sign-off does.
-On release 1.2's layout, without it the hand-off SDC's check timed 311 of the 327 ports in shift
-mode and read hold at FF as +7.971 ps, where the sign-off reads +7.647 ps on a scan path behind a
-gate; with it, 327 ports and +7.647 ps.
+``scan_en`` drives the test enable of all 39 integrated clock gates. OpenSTA passes no rising edge
+through a clock gate whose enable or test enable is held at 1 by case analysis, and leaves the
+registers behind it untimed. None of the five modes holds a gate's enable at 1, since shift leaves
+``scan_en`` free. A chip that holds ``scan_en`` at 1 for its own shift analysis loses the 8 scan
+inputs and 8 scan outputs whose chains begin or end behind a gate (``scan_in[0]`` to ``[6]`` and
+``[15]``, ``scan_out[0]`` to ``[5]``, ``[14]`` and ``[15]``), and must set each held pin to
+don't-care as ``flow/clock_gate_cases.tcl`` does, so that the clock passes on the gate's own arc.
+The models' flat timing and the hand-off SDC's check run that step in every mode. The model check
+fails a model in which any port but ``clk`` and ``tck`` lacks arcs, ``scan_en`` outside shift
+aside.
 
 The SS and FF SPEF carry the same wires. The platform's extraction rules hold a single corner, so
 the two corners differ in their cell libraries only.
@@ -490,15 +491,15 @@ or ff.
      - ``handoff-sdc``, ``flow/handoff_sdc.tcl``
      - ``check-handoff-sdc``, on the hand-off netlist and SPEF. The SDC sources nothing, its worst
        slacks and each port's slack lie within 0.5 ps of the original SDC, every port is timed for
-       setup, and its worst slacks lie within 5 ps of the sign-off's. It releases the clock gates
-       held open in shift mode, as the models' timing does
+       setup, and its worst slacks lie within 5 ps of the sign-off's. It releases any clock gate
+       that the mode holds open, as the models' timing does
    * - ``mikkeli_me_<mode>_<corner>.lib``, ``mikkeli_me_<mode>_<corner>_early.lib``
      - Late and early timing models of the five modes at SS and FF
      - ``handoff-timing-models``, ``flow/model_timing.tcl`` and ``flow/model_liberty.py``
      - ``check-timing-model``, every port arc of each model within 2 ps of flat timing, either way,
        at 4, 12 and 35 fF on every output and 10 and 75 ps at every input, clocks included. None of
-       these is an index point of the tables. Every port but ``clk``, ``tck`` and ``scan_en`` has
-       arcs in every mode, flat and in the model
+       these is an index point of the tables. Every port but ``clk`` and ``tck`` has arcs in every
+       mode, flat and in the model, except ``scan_en``, which has them in shift only
    * - ``mikkeli_me_scan_chains.txt``
      - Scan chain definition
      - ``handoff-scan-chains``, a copy of the definition that ``scan-sim`` passed on

@@ -317,7 +317,7 @@ Mode       clk     scan_en  test_mode  Use
 func       941 ps  0        0          normal operation, TAP idle but clocked
 mbist      941 ps  0        0          BIST owns the SRAM ports
 capture    941 ps  0        1          at-speed scan capture
-shift      10 ns   1        1          scan shift at 100 MHz
+shift      10 ns   free     1          scan shift at 100 MHz, and scan_en's own paths
 tap        941 ps  0        free       the TAP changes test_mode and the BIST request
 =========  ======  =======  =========  =================================================
 

@@ -140,20 +140,27 @@ $(MODEL_CHECK_DIR)/wrapper.v: $(HANDOFF_LAYOUT_NETLIST) scripts/check_timing_mod
 # $(call flat_arcs,MODE_CORNER)
 flat_arcs = $(foreach load,$(MODEL_CHECK_LOADS),$(MODEL_CHECK_DIR)/flat_$(1)_$(load)fF.arcs)
 
-# Ports that have no arcs: the clocks, and scan_en, which every mode holds by case analysis. Every
-# other port must be timed in each mode, flat and in the model.
-MODEL_UNTIMED_PORTS = clk tck scan_en
+# Ports that have no arcs: the clocks, and scan_en in the modes that hold it by case analysis (all but
+# shift). Every other port must be timed in each mode, flat and in the model.
+MODEL_UNTIMED_PORTS = clk tck
+MODEL_HELD_MODES = func mbist capture tap
+MODEL_HELD_PORTS = scan_en
 
-# $(call compare_models,MODE_CORNER,MODEL_ARCS,LATE_LIB,LABEL,REPORT[,FLAT_ARCS])
+# $(call untimed_ports,MODE_CORNER)
+untimed_ports = $(MODEL_UNTIMED_PORTS) $(if $(filter $(MODEL_HELD_MODES),$(firstword $(subst _, ,$(1)))),$(MODEL_HELD_PORTS))
+
+# $(call compare_models,MODE_CORNER,MODEL_ARCS,LATE_LIB,LABEL,REPORT[,FLAT_ARCS[,UNTIMED]])
 compare_models = $(PYTHON) scripts/check_timing_model.py compare --flat $(if $(6),$(6),$(call flat_arcs,$(1))) \
   --model $(2) --late-lib $(3) --label $(4) --report $(5) --wrapper $(MODEL_CHECK_DIR)/wrapper.v \
-  --untimed $(MODEL_UNTIMED_PORTS)
+  --untimed $(if $(7),$(7),$(call untimed_ports,$(1)))
 
 # Every pair of models against flat timing at its mode and corner. All are compared before the target fails.
 check-timing-model: $(foreach case,$(MODEL_CASES),$(call flat_arcs,$(case)) $(MODEL_CHECK_DIR)/model_$(case).arcs) \
     $(MODEL_CHECK_DIR)/wrapper.v
 	@status=0; for case in $(MODEL_CASES); do \
-	  $(call compare_models,$${case},$(MODEL_CHECK_DIR)/model_$${case}.arcs,$(HANDOFF_DIR)/mikkeli_me_$${case}.lib,$${case},$(MODEL_CHECK_DIR)/timing_model_$${case}.rpt) \
+	  untimed="$(MODEL_UNTIMED_PORTS)"; \
+	  case " $(MODEL_HELD_MODES) " in *" $${case%_*} "*) untimed="$$untimed $(MODEL_HELD_PORTS)";; esac; \
+	  $(call compare_models,$${case},$(MODEL_CHECK_DIR)/model_$${case}.arcs,$(HANDOFF_DIR)/mikkeli_me_$${case}.lib,$${case},$(MODEL_CHECK_DIR)/timing_model_$${case}.rpt,,$$untimed) \
 	    $$(test -f $(MODEL_CHECK_DIR)/flat_$${case}_derated.arcs && echo --derated $(MODEL_CHECK_DIR)/flat_$${case}_derated.arcs) || status=1; \
 	done; exit $$status
 
@@ -181,10 +188,9 @@ define model_fault
 
 endef
 
-# A port that flat timing and the model both leave untimed, as the shift mode's scan ports behind the
-# clock gates were before flow/clock_gate_cases.tcl: every arc of one scan input and one scan output
-# taken out of the shift mode's flat and model arcs
-MODEL_UNTIMED_CASE = scan_in\[0\]|scan_out\[14\]
+# Ports that flat timing and the model both leave untimed: every arc of scan_en, one scan input
+# behind a clock gate and one scan output taken out of the shift mode's flat and model arcs
+MODEL_UNTIMED_CASE = scan_en|scan_in\[0\]|scan_out\[14\]
 MODEL_UNTIMED_FLAT = $(foreach load,$(MODEL_CHECK_LOADS),$(MODEL_SELFTEST_DIR)/untimed_flat_$(load)fF.arcs)
 
 check-timing-model-selftest: $(MODEL_SELFTEST_LATE) $(MODEL_SELFTEST_EARLY) $(call flat_arcs,func_ss) \
@@ -199,5 +205,5 @@ check-timing-model-selftest: $(MODEL_SELFTEST_LATE) $(MODEL_SELFTEST_EARLY) $(ca
 	@! cmp -s $(MODEL_CHECK_DIR)/model_shift_ss.arcs $(MODEL_SELFTEST_DIR)/untimed_model.arcs \
 	  || { echo "the shift model has no arc of the untimed case's ports"; exit 1; }
 	$(call expect_failure,$(call compare_models,shift_ss,$(MODEL_SELFTEST_DIR)/untimed_model.arcs,$(HANDOFF_DIR)/mikkeli_me_shift_ss.lib,untimed,$(MODEL_SELFTEST_DIR)/untimed.rpt,$(MODEL_UNTIMED_FLAT)),$(MODEL_SELFTEST_DIR)/untimed.out,^FAIL timing_model untimed:)
-	@grep -m 1 'ports untimed in the flat design: scan_in\[0\] (no arc), scan_out\[14\] (no arc)' $(MODEL_SELFTEST_DIR)/untimed.rpt \
-	  || { echo "untimed: the two ports are not among the problems of $(MODEL_SELFTEST_DIR)/untimed.rpt"; exit 1; }
+	@grep -m 1 'ports untimed in the flat design: scan_en (no arc), scan_in\[0\] (no arc), scan_out\[14\] (no arc)' $(MODEL_SELFTEST_DIR)/untimed.rpt \
+	  || { echo "untimed: the three ports are not among the problems of $(MODEL_SELFTEST_DIR)/untimed.rpt"; exit 1; }

@@ -61,5 +61,5 @@ mikkeli_me_rev2,period_ns,0.941
 mikkeli_me_rev2,power_mw,120.821
 mikkeli_me_rev2,setup_slack_ns,0.034812
 mikkeli_me_rev2,synth_cells,67498
-mikkeli_me_rev2,timed_endpoints,179405
+mikkeli_me_rev2,timed_endpoints,196477
 mikkeli_me_rev2,wire_length_um,693014

@@ -13,8 +13,8 @@ set mode $::env(MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-# In shift mode the clock gates are held open; the timer needs them released to time the registers
-# behind them, else the 16 scan ports of the chains that begin or end behind a gate go untimed
+# A clock gate held open by case analysis must be released, or the timer leaves the registers behind
+# it untimed
 source flow/clock_gate_cases.tcl
 release_held_clock_gates
 

@@ -144,6 +144,8 @@ ifeq ($(RELEASE),2.0)
 	$(call signoff_step,boundary-selftest,check-boundary-selftest,^(PASS|FAIL) boundary selftest)
 	$(call signoff_step,reduced-start,check-reduced-start,^(PASS|FAIL) reduced start)
 	$(call signoff_step,source,check-source,^(PASS|FAIL) source)
+	$(call signoff_step,scan-en-timing,check-scan-en-timing,^(PASS|FAIL) scan_en_timing)
+	$(call signoff_step,scan-en-selftest,check-scan-en-timing-selftest,^(PASS|FAIL) scan_en timing selftest)
 endif
 ifeq ($(RELEASE),1.2)
 	$(call signoff_step,boundary,check-boundary,^(PASS|FAIL) boundary:)
