@@ -14,6 +14,32 @@ their checks pass. From release 2.0 that layout is made from the tree's own sour
 ``make release-1.2``, each in a worktree under ``build/releases/`` with its final DEF checked against
 the release's SHA-256, and ``make handoff`` run in that worktree builds the release's views.
 
+Release 2.0.1: scan_en timed in shift
+-------------------------------------
+
+Release 2.0.1 is release 2.0's layout with one change to the constraints. Shift mode leaves
+``scan_en`` free, so the sign-off times every path from it against its 40% budget of the 10 ns
+period, to the test enable of all 17,033 scan flops and 39 clock gates, and the shift models give
+it setup and hold arcs against ``clk``. In release 2.0 every mode held ``scan_en`` by case
+analysis, so no sign-off report timed it and no model had an arc on it.
+
+=========================================  ===================================================
+Item                                       Release 2.0.1 against release 2.0
+=========================================  ===================================================
+Layout, netlist, GDS, SPEF, pins           unchanged, the same final DEF
+Scan chain definition, TAP map             unchanged
+Shift SDC                                  ``scan_en`` free, with its 40% input budget
+Shift timing models                        setup and hold arcs on ``scan_en``
+Other modes' SDCs and models               ``scan_en`` held at 0, as before
+=========================================  ===================================================
+
+The chip should take the new shift SDC and models, and time its own path to ``scan_en`` with
+them. In the shift models at SS, at 20 ps on ``clk`` and on ``scan_en``, ``scan_en`` must settle
+107 ps before a rising edge at the ``clk`` pin and hold for 174 ps after it (FF: 56 and 113 ps, from
+the release 2.0.1 run's hand-off). The hold is positive because the block's clock tree delays the
+edge at its registers. The capture edge after ``scan_en`` falls is one of those edges, so the
+chip's scan timing must give ``scan_en`` that setup before it.
+
 Release 2.0: laid out afresh
 ----------------------------
 

@@ -542,6 +542,15 @@ and layout to release 1.2 and to the boundary rule of the specification (Floorpl
      - the hand-off checks, and the two files compared with those of release 1.2's hand-off
    * - Timing models against release 1.2's
      - ``make compare-models``
+   * - Every scan flop's and clock gate's SE timed from ``scan_en`` in shift mode, setup and hold,
+       at SS and FF, with no negative slack
+     - ``make check-scan-en-timing`` in ``make signoff``, on the sign-off's parasitics, and ``make
+       check-scan-en-timing-selftest``, which must fail a shift SDC that holds ``scan_en`` at 1, a
+       missing corner and a table with a hold miss
+   * - ``scan_en`` has setup and hold arcs in the shift models, and no other mode's exemption
+       hides a port
+     - the model check in ``make handoff``, whose selftest takes ``scan_en``'s arcs out of the
+       shift model
 
 The sign-off's equivalence check compares the final netlist with a fresh synthesis of the tree's
 RTL, and its rtl check compares it with the RTL itself. The ECO levels compared theirs with the

@@ -68,6 +68,14 @@ date    commit    run                   stage reached          setup WNS   TNS  
 12-22   (dev)     DRC seeds 13 to 19    drc only, PASS         \-          \-       \-        \-         \-, 0   11,969.0   release 2.0
 12-22   0c81385   sign-off run 12       sign-off, PASS         +34.8 ps    0        +7.2 ps   0          0, 0    11,969.0   release 2.0
 12-22   0c81385   release bars          --release, PASS        +34.8 ps    0        +7.2 ps   0          0, 0    11,969.0   release 2.0, --release
+12-23   30c0dff   scan_en before        --only timing,         +34.8 ps    0        +7.2 ps   \-         \-      11,969.0   release 2.0.1, 0 paths
+                                        PARTIAL                                                                        from scan_en
+12-23   (dev)     scan_en after         --only timing,         +34.8 ps    0        +7.2 ps   \-         \-      11,969.0   release 2.0.1
+                                        PARTIAL
+12-23   (dev)     2.0.1 figures         --record, PARTIAL      +34.8 ps    0        +7.2 ps   \-         \-      11,969.0   release 2.0.1
+12-23   1a57adc   CI                    make ci, PASS          \-          \-       \-        \-         \-      \-         release 2.0.1
+12-23   1a57adc   sign-off run 13       sign-off, PASS         +34.8 ps    0        +7.2 ps   0          0, 0    11,969.0   release 2.0.1
+12-23   1a57adc   release bars          --release, PASS        +34.8 ps    0        +7.2 ps   0          0, 0    11,969.0   release 2.0.1, --release
 ======= ========= ===================== ====================== =========== ======== ========= ========== ======= ========== ============================
 
 The trials of 12-21 ran the flow of the commits that followed ``bbd7b47`` on its placement, which
@@ -79,4 +87,7 @@ the release 1.1 run. The boundary ECO's trials ran on a copy of release 1.1's bu
 first release 1.2 run, whose hand-off row failed, and run 11 the release 1.2 run. The release 1.0 rebuild ran
 ``make final`` alone on a fresh clone of that release, to compare its final DEF with run 7's. Run 12
 is the release 2.0 run; its development sign-off and the seeded DRC draws ran on a build of the same
-final DEF (``49ac3ad1...``).
+final DEF (``49ac3ad1...``). Run 13 is the release 2.0.1 run, on the same final DEF. The scan_en
+runs before it are timing alone on the development build, with the constraints of ``30c0dff`` and
+then those of ``1a57adc``, and show no path from ``scan_en`` before and 17,072 endpoints at each
+corner after.

@@ -10,12 +10,61 @@ full scan, memory BIST and a TAP.
 
 ![Routed mikkeli_me](doc/images/routed.png)
 
-The picture is the routed design of release 2.0 (`make doc-routed-picture`, development build
-whose final DEF the release run reproduced, `49ac3ad1...`): the transpose, spectrum, best-error and
+The picture is the routed design of releases 2.0 and 2.0.1 (`make doc-routed-picture`,
+development build whose final DEF both release runs reproduced, `49ac3ad1...`): the transpose, spectrum, best-error and
 candidate macros in the north band, the four tile macros in a row in the south, the stream pins
 beside them on the south edge with their pin cells in strips under the pins, and the other pins on
 the west edge. Releases 1.0 to 1.2 share one earlier layout, which releases 1.1 and 1.2 changed by
 ECO.
+
+## Release 2.0.1
+
+The release commit is 1a57adc. Release 2.0.1 is release 2.0's layout, signed off again with
+`scan_en` timed (`runs/2026-12-23-release-2.0.1.rst`). Every mode SDC used to hold `scan_en` by
+case analysis, so no sign-off mode timed a path from it and the timing models had no arc on it,
+although the statement of work gives it 40% of its period. Shift mode now leaves it free
+(`constraints/cases.tcl`), so the sign-off times its 4,000 ps budget of the 10 ns period to the SE
+pin of all 17,033 scan flops and 39 clock gates, at SS and FF, and the shift models give it setup
+and hold arcs. The other modes hold it at 0 as before. The flow's SDC did not read the case
+analysis, and the final DEF is release 2.0's byte for byte, so no ECO or new layout was needed.
+
+| Paths from `scan_en` (sign-off's slack tables) | Before (release 2.0's constraints) | After (release 2.0.1) |
+|---|---|---|
+| func, mbist, capture, tap, SS and FF | 0 | 0 (held at 0) |
+| shift, SS: setup, hold | 0 | 17,072 endpoints, +5,509.1 ps; 17,072, +79.3 ps |
+| shift, FF: setup, hold | 0 | 17,072 endpoints, +5,702.2 ps; 17,072, +39.6 ps |
+| worst clock-gate test enable (own check): setup SS, hold FF | none timed | +5,509.0 ps, +121.6 ps |
+
+The before column is `signoff run --only timing` on the development build with the constraints of
+30c0dff, the after column the release run. `make check-scan-en-timing`, in `make signoff`, fails
+unless shift times every SE pin from `scan_en` with no negative slack at both corners; it failed on
+the old constraints (0 of 17,033 scan flop SE pins timed) and its selftest fails on a copy of them.
+
+What changed for the chip: the shift-mode SDC and timing models. In the shift models at SS,
+`scan_en` must settle 107 ps before a rising `clk` edge at the pin and hold for 174 ps after it (FF
+56 and 113 ps), at 20 ps transitions. The netlist, GDS, SPEF, pins, scan chains, TAP map and the
+other modes' views come from the same final DEF as release 2.0's. The integration notes say what the
+chip must redo.
+
+The release run (sign-off run 13) was one `make signoff THREADS=8` on a fresh clone of 1a57adc with
+an empty build folder and an empty home folder. It synthesized and laid out the block (final DEF
+`49ac3ad1...`, 4 min 6 s from the start), rebuilt release 1.2 for the frozen start (`04ca4828...`),
+ran the whole sign-off of `signoff/mikkeli_me_rev2.toml` with `frozen` judged, every own check
+including the new one and `make handoff`, and exited 0 after 5,838 s with no failed row: `SIGNOFF PASS mikkeli_me_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Then, alone on that layout,
+`signoff run signoff/mikkeli_me_rev2.toml --release` gave `SIGNOFF PASS mikkeli_me_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults` in 2,355 s (report release=true).
+
+Signed off: the whole sign-off with the new constraints and the release bars, the paths from
+`scan_en` in shift at both corners, every own check and every hand-off view with its check, in the
+one release run.
+
+Open: the items of release 2.0 below stand. Besides them:
+
+- `make check-scan-en-timing` needs the sign-off's parasitics, so it runs in `make signoff` and
+  not in CI (its ten timer sessions take about seven minutes with five jobs).
+- The sign-off's port-budget check still judges the declared delay, not a timed path. The own
+  check is what shows that the budget of `scan_en` is timed.
+- `make compare-models` against release 1.2 was not run again. It compares input capacitance and
+  clock-to-output, which the new arcs on `scan_en` do not change.
 
 ## Release 2.0
 
@@ -94,38 +143,39 @@ Open:
 
 ## Targets and results
 
-Figures are from the release 2.0 run (sign-off run 12, commit 0c81385) unless the row names
-another run. The commits after 0c81385 add the power split by unit, the records and these documents,
-and change neither the design nor the flow.
+Figures are from the release 2.0.1 run (sign-off run 13, commit 1a57adc) unless the row names
+another run. Rows from release 2.0 (run 12, 0c81385) stand for release 2.0.1 too, since the final
+DEF is the same. The commits after 1a57adc add the records and these documents.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Whole sign-off of `mikkeli_me_rev2`, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_rev2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults` (the lock had nothing to compare in that clone) | release run | 0c81385 |
-| Release bars of the sign-off | nothing open | `SIGNOFF PASS mikkeli_me_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults` (1,341 s, report release=true), run alone after `make signoff` | release run, `--release` | 0c81385 |
-| Frozen against release 1.2: ports, pins, pin order, outline | unchanged | 4 of 4 unchanged (start: release 1.2's final DEF rebuilt from its commit, `04ca4828...`) | release run | 0c81385 |
-| Source equal to release 1.2's patched copy | byte for byte | 39 of 39 files | own source check, release run | 0c81385 |
-| Boundary rule at the 325 signal ports | every port | 325 of 325 on the final layout and on the stitched placement; worst output transition at 50 fF 112.3 ps at placement; six faults each failing at its port | own boundary checks | 0c81385 |
+| Whole sign-off of `mikkeli_me_rev2`, five modes, SS, TT and FF | SIGNOFF PASS | `SIGNOFF PASS mikkeli_me_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release run | 1a57adc |
+| Release bars of the sign-off | nothing open | `SIGNOFF PASS mikkeli_me_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults` (2,355 s, report release=true), run alone after `make signoff` | release run, `--release` | 1a57adc |
+| Paths from `scan_en` in shift, 40% of the 10 ns period | every scan flop and clock gate SE timed, 0 ps or more at SS and FF | 17,072 of 17,072 at each corner; setup +5,509.1 / +5,702.2 ps, hold +79.3 / +39.6 ps (SS / FF); none in the other modes, which hold it | sign-off's slack tables and own scan_en check, release run | 1a57adc |
+| Frozen against release 1.2: ports, pins, pin order, outline | unchanged | 4 of 4 unchanged (start: release 1.2's final DEF rebuilt from its commit, `04ca4828...`) | release run | 1a57adc |
+| Source equal to release 1.2's patched copy | byte for byte | 39 of 39 files | own source check, release run | 1a57adc |
+| Boundary rule at the 325 signal ports | every port | 325 of 325 on the final layout and on the stitched placement; worst output transition at 50 fF 112.3 ps at placement; six faults each failing at its port | own boundary checks | 1a57adc |
 | Register port's cone, setup at SS (`reg_addr` into `reg_rdata`) | 0 ps or more | +48.8 ps on the extracted wires, +49.9 ps at placement (release 1.2: +23.0, -4.6 ps) | `make rev2-timing`, development build | 0c81385 |
-| Setup, every mode, slow corner | 0 ps or more | +34.8 ps (func, mbist, capture, tap), +706.4 ps (shift) | release run | 0c81385 |
-| Hold, every mode, fast corner | 0 ps or more | +7.2 ps | release run | 0c81385 |
-| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.05%, VSS 1.96% | release run | 0c81385 |
-| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 0c81385 |
-| Vector stream | equal to release 1.2's | all 12 runs' vector checksums equal release 1.2's | release run, bench | 0c81385 |
-| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um, unchanged | release run | 0c81385 |
-| Bench runs | all pass, under 40 s | 12 of 12 | release run | 0c81385 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 20 of 20 in control | release run, default draw | 0c81385 |
-| RTL coverage | 90% of lines and branches | 97.7% lines, 95.2% branches | release run | 0c81385 |
-| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 67,498 | own cell count | 0c81385 |
-| Routed utilization and outline | 53% at 1.4:1 | 52.86% in the unchanged 290.68 x 207.63 um die | own routed-area check | 0c81385 |
-| Clock at the registers, slow corner | port skew at most 47 ps | mean 316.3 ps, skew 26.4 ps, port skew 12.8 ps; own check 32.5 ps skew, 354.4 ps insertion | release run | 0c81385 |
-| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,064 to 1,065 cells (spread 0.09%), 39 lockups, 20,261 shifts without an error on the final netlist | own scan simulation | 0c81385 |
-| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 16 of 16 runs on the final netlist | own MBIST simulation | 0c81385 |
-| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist with the PEAK_MIN read, 1,877 cycles checked | own reset simulation | 0c81385 |
-| SLVT share | at most 25% of cells | 0% | own SLVT check | 0c81385 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 0c81385 |
+| Setup, every mode, slow corner | 0 ps or more | +34.8 ps (func, mbist, capture, tap), +706.4 ps (shift) | release run | 1a57adc |
+| Hold, every mode, fast corner | 0 ps or more | +7.2 ps | release run | 1a57adc |
+| Static IR drop at the workload's power | at most 2.4% a rail | VDD 2.05%, VSS 1.96% | release run | 1a57adc |
+| Block interval, workload | at most 26,000 cycles | 24,913 cycles | release run, bench `workload` | 1a57adc |
+| Vector stream | equal to release 1.2's | all 12 runs' vector checksums equal release 1.2's | release 2.0 run, bench | 0c81385 |
+| Die area (goal of the locked limits) | at most 60,355 um2 | 60,354 um2, 290.68 x 207.63 um, unchanged | release run | 1a57adc |
+| Bench runs | all pass, under 40 s | 12 of 12 | release run | 1a57adc |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 20 of 20 in control | release run, default draw | 1a57adc |
+| RTL coverage | 90% of lines and branches | 97.7% lines, 95.2% branches | release run | 1a57adc |
+| Logic cells, synthesized | planned 52,000, ceiling 104,000 | 67,498 | own cell count | 1a57adc |
+| Routed utilization and outline | 53% at 1.4:1 | 52.86% in the unchanged 290.68 x 207.63 um die | own routed-area check | 1a57adc |
+| Clock at the registers, slow corner | port skew at most 47 ps | mean 316.3 ps, skew 26.4 ps, port skew 12.8 ps; own check 32.5 ps skew, 354.4 ps insertion | release run | 1a57adc |
+| Scan chains | 16, lengths within 2%, lockups between clock roots | 16 chains of 1,064 to 1,065 cells (spread 0.09%), 39 lockups, 20,261 shifts without an error on the final netlist | own scan simulation | 1a57adc |
+| MBIST through the TAP | under 50,000 cycles, each macro's fault named | 16 of 16 runs on the final netlist | own MBIST simulation | 1a57adc |
+| Four-state reset, vec_ready low | no control output unknown | pass on the final netlist with the PEAK_MIN read, 1,877 cycles checked | own reset simulation | 1a57adc |
+| SLVT share | at most 25% of cells | 0% | own SLVT check | 1a57adc |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | release run | 1a57adc |
 | DRC over further windows | no judged marker | release 2.0's layout: 0 judged markers in eight draws (the default and seeds 13 to 19); 348 of 630 windows drawn and passed on it, 282 unchecked | `runs/2026-12-21-drc-draws.rst`, `runs/2026-12-22-release-2.0.rst` | 0c81385 |
-| Power at the workload | reported | 120.8 mW, of it 82.0 mW the SRAMs (40.0 mW estimates) and 7.4 mW the clock tree; by unit in the record | release run, `make power-by-unit` | 0c81385 |
-| Hand-off views | every view built and checked | every view built and every check passed in the run: models of all five modes at SS and FF time 324 of 324 ports and lie within 1 ps of flat timing (worst 0.65, 0.79 and 0.76 ps at 4, 12 and 35 fF), abstract 0 problems; pin table and abstract PIN sections equal release 1.2's byte for byte, TAP map equal to the one release 1.2's commit builds, scan-chain definition new | `make handoff` in the release run | 0c81385 |
+| Power at the workload | reported | 120.8 mW, of it 82.0 mW the SRAMs (40.0 mW estimates) and 7.4 mW the clock tree; by unit in the release 2.0 record | release run; `make power-by-unit` on release 2.0's run | 1a57adc |
+| Hand-off views | every view built and checked | every view built and every check passed in the run: the shift models time 325 of 325 ports, `scan_en` included, and the other modes' 324 of 324 (`scan_en` held); all lie within 1 ps of flat timing (worst 0.65, 0.79 and 0.76 ps at 4, 12 and 35 fF); abstract 0 problems; pin table and abstract PIN sections equal release 1.2's byte for byte, TAP map equal to the one release 1.2's commit builds, scan-chain definition as release 2.0's | `make handoff` in the release run | 1a57adc |
 
 Records of the runs and the table of runs are in `runs/`. The statement of work asks for one flat
 block, so timing across levels of a hierarchy does not apply: there is one level.
@@ -351,12 +401,14 @@ need no layout; and the flow from synthesis to the stitched placement with its f
 boundary and equivalence checks and the sign-off's early checks.
 On a clean clone of 38b5848 with an empty home folder, `.ci/run` passed in 4 min 18 s.
 
-`make signoff` builds release 2.0 from a clean checkout (`RELEASE=2.0`, the default): synthesis
+`make signoff` builds release 2.0.1 from a clean checkout (`RELEASE=2.0`, the default, names its
+layout, which release 2.0.1 shares): synthesis
 and the layout to GDS (`make final`), release 1.2 from its release commit in a worktree under
 `build/releases/1.2` with its DEF's SHA-256 checked (the start of the frozen check), the whole
 sign-off of `signoff/mikkeli_me_rev2.toml`, the own checks on the final netlist and layout (cell
 count, SLVT share, routed utilization, clock tree, floorplan, MBIST, reset and scan simulations,
-the boundary rule and its faults, the reduced start against a fresh rebuild, the source check),
+the boundary rule and its faults, the reduced start against a fresh rebuild, the source check,
+the paths from `scan_en` and that check's faults),
 `make handoff`, and the pin table and abstract PIN sections against release 1.2's with their
 faults. Then, alone, `signoff run signoff/mikkeli_me_rev2.toml --release` applies the release bars.
 
