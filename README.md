@@ -399,7 +399,8 @@ worktree of its release commit, so CI needs a clone with history) and the fault 
 and reduced-start checks; the simulation checks and their fault cases, with the hand-off checks that
 need no layout; and the flow from synthesis to the stitched placement with its floorplan, constraint,
 boundary and equivalence checks and the sign-off's early checks.
-On a clean clone of 38b5848 with an empty home folder, `.ci/run` passed in 4 min 18 s.
+On a clean clone of 8a0c4ec with an empty home folder, `.ci/run` passed in 10 min 28 s on the
+machine of the release 2.0.1 run, which also took longer than release 2.0's over the same steps.
 
 `make signoff` builds release 2.0.1 from a clean checkout (`RELEASE=2.0`, the default, names its
 layout, which release 2.0.1 shares): synthesis
